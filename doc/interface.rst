@@ -1,0 +1,359 @@
+Ports and registers
+===================
+
+This page tells you what Faience-TPMI shows at its ports and registers, and
+what happens where two requests meet on one address or resource. The data
+path and its arithmetic are in the plan (plan.rst). All times are counted in
+edges of the named clock, and edge E of a reset is the edge that first samples
+the reset pin low, edge R the edge that first samples it high again.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 10 8 50
+
+   * - Port
+     - Dir
+     - Clock
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     -
+     - south
+     - Data path clock, 1.0 GHz
+   * - ``axi_clk``
+     - in
+     -
+     - south
+     - AXI4-Lite clock, 500 MHz, rising edges on every second ``core_clk``
+       rising edge
+   * - ``core_rst_n``
+     - in
+     - core
+     - south
+     - Synchronous reset of the ``core_clk`` domain, active low
+   * - ``axi_rst_n``
+     - in
+     - axi
+     - south
+     - Synchronous reset of the ``axi_clk`` domain, active low
+   * - ``srs_in_valid``, ``srs_in_sop``, ``srs_in_eop``
+     - in
+     - core
+     - west
+     - One received RE per cycle while valid, first and last RE of a run
+   * - ``srs_in_carrier[2:0]``, ``srs_in_user[3:0]``, ``srs_in_rxport[1:0]``
+     - in
+     - core
+     - west
+     - Tags of the RE
+   * - ``srs_in_re[31:0]``
+     - in
+     - core
+     - west
+     - I in [15:0], Q in [31:16], two's complement
+   * - ``srs_out_*``
+     - out
+     - core
+     - east
+     - The SRS stream, 3 cycles later, each pin at its ``srs_in_*`` partner's
+       offset
+   * - ``rpt_in_valid``, ``rpt_in_data[63:0]``, ``rpt_in_ready``
+     - in, in, out
+     - core
+     - west
+     - Report chain from the western neighbour
+   * - ``rpt_out_valid``, ``rpt_out_data[63:0]``, ``rpt_out_ready``
+     - out, out, in
+     - core
+     - east
+     - Report chain to the eastern neighbour, each pin at its partner's offset
+   * - ``s_axi_*``
+     - both
+     - axi
+     - south
+     - AXI4-Lite slave, 12-bit address, 32-bit data
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, out
+     - both
+     - south
+     - Scan shift enable and chains; ``scan_out`` is tied low in the RTL and
+       driven by the chains after stitching
+
+Every output is driven by a register. Every input is registered in the first
+stage behind its pin.
+
+SRS stream
+----------
+
+The SRS stream carries received sounding REs of up to eight carriers. It has
+no back-pressure: each copy samples the stream every cycle and forwards it
+unchanged to its east neighbour. A word sampled at edge k leaves on
+``srs_out_*`` after edge k+2, so the neighbour samples it at edge k+3.
+``srs_out_*`` data pins hold their last value while ``srs_out_valid`` is 0.
+
+A run is the REs of one (user, receive port) pair in one SRS symbol, in
+ascending comb order. ``srs_in_sop`` marks its first RE and ``srs_in_eop`` its
+last; a run of one RE has both. Within one carrier, the REs of a run arrive
+without REs of other runs of that carrier between them. REs of other
+carriers may come in between.
+
+The block uses only the REs whose carrier equals ``CTRL.carrier``. A run is
+used when the user is enabled at its port-0 sop and its RE count equals
+``groups`` times ``res_per_group`` of that user. A run is dropped, and
+``RUN_DROPS`` counts it once, in each of these cases:
+
+* its eop comes before the expected count (short);
+* an RE past the expected count arrives before its eop (long); the rest of
+  the run up to its eop is ignored;
+* a sop of the same carrier arrives while it is open (no eop); the new sop
+  then starts a run of its own;
+* an eop arrives while no run is open (no sop); REs without sop while no
+  run is open are ignored;
+* it does not continue its user's open occasion, as described below.
+
+Occasions
+---------
+
+An occasion is the four runs of one user, in receive-port order 0, 1, 2, 3.
+
+* A port-0 sop of an enabled user opens an occasion. The user's parameters
+  and ``CTRL.carrier`` are captured at that sop, and the occasion keeps them
+  until its report, whatever is written to the registers meanwhile. An
+  occasion that was still open for that user is discarded first.
+* A sop for receive port k (1 to 3) continues the user's occasion only if it
+  is open and its run for port k-1 has ended correctly. Any other sop for
+  port k is dropped, and it discards an open occasion of that user.
+* A dropped run discards its user's open occasion.
+* The occasion is complete when its port-3 run ends correctly. The user is
+  then queued for scoring.
+* A port-0 sop for a user that is queued or being scored drops that run and
+  the occasion that it would open.
+
+``OCC_DROPS`` counts each discarded occasion once. A port-0 run that is
+dropped because its user is busy counts once in ``RUN_DROPS`` and once in
+``OCC_DROPS``. The user enable is looked at only at sops of a user with no
+open occasion: there the runs of a disabled user are ignored and not
+counted, while a port-1 to port-3 sop of an enabled user is dropped and
+counted. An open occasion goes on after its user is disabled.
+
+Because only a port-0 sop opens an occasion, enabling a user or releasing a
+reset between the runs of one SRS occasion cannot mix two occasions in one
+H: the runs for ports 1 to 3 that follow are dropped, and the next port-0 sop
+starts a clean occasion.
+
+The channel buffer words of a user that is queued or being scored are never
+written, so H stays that of the scored occasion.
+
+Report chain
+------------
+
+Reports leave on a valid/ready chain that passes through every copy. A word
+is transferred at an edge where valid and ready are both 1. ``rpt_in_ready``
+and ``rpt_out_valid`` are registers. The chain holds two-entry skid buffers
+at the west pin, the centre and the east pin. An upstream word accepted at
+edge k leaves on ``rpt_out_*`` after edge k+2, so it is available for
+transfer at edge k+3, when no stage is stalled by ``rpt_out_ready``.
+
+Upstream words have strict priority at the east stage. A local report
+enters the east stage only in a cycle in which no upstream word is offered
+to it, so a local report never delays an upstream word. Words keep their
+order within each source; the order between an upstream word and a local
+report that wait together is upstream first.
+
+Report word
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Content
+   * - [2:0]
+     - carrier
+     - Carrier captured at the occasion's port-0 sop
+   * - [6:3]
+     - user
+     - User index
+   * - [8:7]
+     - rank_m1
+     - Selected rank minus 1
+   * - [13:9]
+     - tpmi
+     - Selected TPMI within its rank
+   * - [19:14]
+     - index
+     - Candidate index 0 to 61
+   * - [38:20]
+     - score
+     - Sum of the candidate's scores over layers and groups, unsigned, in
+       units of 1/256 bit per second per hertz
+   * - [42:39]
+     - groups_m1
+     - Number of groups of the occasion minus 1
+   * - [44:43]
+     - coherence
+     - Coherence capability of the occasion
+   * - [63:45]
+     - zero
+     - Always 0
+
+Register map
+------------
+
+Every register is 32 bits wide and sits at a word address. Writes with
+``s_axi_wstrb`` other than 4'b1111 write only the strobed bytes. Reads of
+addresses that hold no register return 0, and writes to them are ignored.
+Every response is OKAY. Fields not named read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 62
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x54504D49
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - [2:0] carrier, reset 0
+   * - 0x008
+     - ``USER_EN``
+     - RW
+     - [15:0] enable of each user, reset 0
+   * - 0x00C
+     - ``CLEAR``
+     - W
+     - Writing 1 to bit 0 clears ``RUN_DROPS``, ``OCC_DROPS`` and
+       ``REPORTS``; reads 0
+   * - 0x010
+     - ``RUN_DROPS``
+     - R
+     - [15:0] dropped runs, wraps
+   * - 0x014
+     - ``OCC_DROPS``
+     - R
+     - [15:0] discarded occasions, wraps
+   * - 0x018
+     - ``REPORTS``
+     - R
+     - [15:0] reports queued, wraps
+   * - 0x01C
+     - ``STATUS``
+     - R
+     - [15:0] users queued or being scored, [16] scorer busy
+   * - 0x100 + 0x20 u
+     - ``ZC(u)``
+     - RW
+     - [10:0] root q, [26:16] length N_ZC
+   * - 0x104 + 0x20 u
+     - ``ZC_RECIP(u)``
+     - RW
+     - [23:0] round(2^24 / N_ZC)
+   * - 0x108 + 0x20 u
+     - ``SHAPE(u)``
+     - RW
+     - [3:0] base cyclic shift n_cs, [8] comb (0: comb 2, 1: comb 4),
+       [19:16] groups minus 1, [31:24] REs per group
+   * - 0x10C + 0x20 u
+     - ``NOISE(u)``
+     - RW
+     - [23:0] noise variance, in LSBs of the Gram entries
+   * - 0x110 + 0x20 u
+     - ``MODE(u)``
+     - RW
+     - [1:0] coherence: 0 non-coherent (12 candidates), 1 partial (32),
+       2 and 3 full (62)
+
+The user registers of user u (0 to 15) reset to 0. Software keeps each
+user's fields in their legal ranges: q from 1 to N_ZC - 1, N_ZC from 11 to
+2047, n_cs below 8 on comb 2 and below 12 on comb 4, REs per group from 8
+to 255. Other values give defined but meaningless results.
+
+The core counters and status are kept on ``core_clk`` and read by the AXI
+side as levels. A write of ``CLEAR`` is seen by the core as one event, since
+its strobe lasts two ``core_clk`` cycles and the core takes its rising edge.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - AXI write and AXI read of one register at the same edge
+     - The read returns the value from before the write.
+   * - AXI write of a user's parameters during one of its occasions
+     - The occasion keeps the values captured at its port-0 sop; the new
+       values apply from the next port-0 sop.
+   * - AXI write of ``USER_EN`` during an occasion
+     - No effect on the open occasion; the enable is looked at only at
+       port-0 sops.
+   * - ``CLEAR`` at the edge where a counter counts an event
+     - The counter reads 0 after that edge; the event is lost.
+   * - Counter events at ``core_clk`` edges between two ``axi_clk`` edges
+     - Each event counts once; the AXI side reads the counter as a level.
+   * - Channel-buffer write and the scheduler's combined read
+     - The write goes first. The read waits while any of the four memories
+       is written; the words read never belong to a user being written.
+   * - Two engine results in one cycle
+     - The scorer takes the engine of lower index first; the other waits.
+   * - Scorer read-modify-write of one candidate
+     - A result for a candidate whose earlier sum is still being written
+       waits until that write is done, so every group adds once.
+   * - A complete occasion for a user that is being scored
+     - Cannot arise: its port-0 sop was dropped and counted.
+   * - Local report and upstream word
+     - The upstream word goes first, with no added cycle.
+   * - Two users complete at the same time
+     - Users are scored lowest index first among those queued.
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` each pass a register at the pin and a
+second register, and each unit takes them through a tap register of its own,
+so the registers of a domain reset at edge E+3 and leave reset at edge R+3
+of their clock. Hold a reset low for at least 4 edges of its clock.
+
+``core_rst_n`` alone:
+
+* ``srs_out_valid``, ``rpt_out_valid`` and ``rpt_in_ready`` are 0 after edge
+  E+3 and up to edge R+3, and may be 1 after it.
+* An SRS word sampled at edge E or earlier is forwarded. Words sampled from
+  edge E+1 up to edge R+2 are neither used nor forwarded. Words sampled from
+  edge R+3 on are handled normally, so a sop sampled at R+3 starts a run.
+* A report word accepted from edge E+1 on that has not left by edge E+3 is
+  lost. The first report word can be accepted at edge R+4.
+* Every core register returns to its reset value: occasions, queue, scoring,
+  counters and status. The channel buffer and score memories are not
+  cleared; status bits decide whether their contents are used.
+* The AXI port stays in service. Core counters and ``STATUS`` read 0 while
+  the core is in reset.
+
+``axi_rst_n`` alone:
+
+* Every ``s_axi_*ready`` and ``s_axi_*valid`` output is 0 after ``axi_clk``
+  edge E+3 and up to edge R+3. The first address or data handshake can
+  happen at edge R+4. A transfer that was accepted before edge E+3 and not
+  answered is lost.
+* Every register returns to its reset value, so every user is disabled.
+* Work already started in the core finishes with the parameters and carrier
+  captured at its occasion's port-0 sop. Occasions that are open go on; no
+  new occasion opens while every user is disabled.
+
+Because both chains pass through every copy, drive ``core_rst_n`` of the
+eight copies in a row from one source, so that they enter and leave reset
+together.

@@ -1,0 +1,462 @@
+Faience-TPMI plan
+=================
+
+Faience-TPMI chooses the uplink rank and transmitted precoding matrix
+indicator (TPMI) for each of the 16 users of one 100 MHz carrier. It
+estimates each user's 4 x 4 channel from its sounding reference signal (SRS)
+on four receive ports, tries every codebook precoder that the user's
+coherence capability allows, and reports the one with the largest sum of
+log2(1 + SINR) after an MMSE receiver. It is an ASAP7 hard macro clocked at
+1.0 GHz, and the SoC abuts eight copies in a row, one for each carrier.
+
+This page is the specification. Ports, registers, the report word and the
+behaviour around resets are in the interface page (interface.rst). The
+reference model in ``model/`` follows this page bit for bit.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   srs_in -> west stage -> centre stage -> east stage -> srs_out
+                  |
+                  +-> est -> chbuf (4 x 256x128) -> gram -> proj -> eng x N_ENG -> score -> report queue
+                                   ^                                                             |
+                                 sched                               rpt_in -> skid -> skid -> merge -> rpt_out
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Unit
+     - Function
+   * - chain
+     - SRS pass-through and report chain, three register stages each
+   * - ``est``
+     - Carrier filter, run and occasion checks, reference, conjugate multiply,
+       port separation, group averaging, channel-buffer writes
+   * - ``chbuf``
+     - Four ``fakeram_256x128``, one per receive port, address {user, group}
+   * - ``sched``
+     - Queue of complete users, group reads, bank assignment
+   * - ``gram``
+     - G = H^H H of one user-group
+   * - ``proj``
+     - A = W^H G W for every candidate of the user's subset
+   * - ``eng``
+     - Pivots of A + s sigma^2 I and the candidate's score, ``N_ENG`` copies
+   * - ``score``
+     - Sums over groups in two ``fakeregfile_64x64``, argmax, report
+   * - ``regs``
+     - AXI4-Lite slave and register file on ``axi_clk``; counters on
+       ``core_clk``
+
+Number formats
+--------------
+
+All values are two's complement integers unless called unsigned. Every
+rounding in the data path is half up:
+
+.. math::
+
+   \mathrm{rnd}(x, k) = \lfloor (x + 2^{k-1}) / 2^k \rfloor \quad (k > 0),
+   \qquad \mathrm{rnd}(x, 0) = x
+
+``sat_b(x)`` clamps x to the range of a b-bit signed integer and
+``usat_b(x)`` to [0, 2^b - 1]. A complex value is rounded and clamped part by
+part. ``bitlen(x)`` of x > 0 is the position of its leading one plus 1, and
+``bitlen(0) = 0``.
+
+SRS estimator
+-------------
+
+The estimator takes the stream from the west stage through two ungated
+register stages, so that its clock gate, enabled by the west stage's valid
+and carrier match, is open when the first RE of a run arrives. Runs and
+occasions are checked as the interface page says. For each run of an open
+occasion, n counts its REs from 0 at the sop. The occasion's parameters are
+q, N = N_ZC, R = ZC_RECIP, n_cs, the comb, G groups and RE-per-group count
+K.
+
+Reference
+~~~~~~~~~
+
+The Zadoff-Chu phase uses m = n mod N and the integers
+
+.. math::
+
+   P(m) = q\,m(m+1)/2 \bmod N, \qquad D(m) = q\,(m+1) \bmod N
+
+by the recurrence P(0) = 0, D(0) = q, P(m+1) = (P(m) + D(m)) mod N and
+D(m+1) = (D(m) + q) mod N, restarting at P = 0, D = q when m wraps to 0.
+The base cyclic shift uses c(n) = n_cs n mod M, with M = 8 on comb 2 and
+M = 12 on comb 4, by c(n+1) = (c(n) + n_cs) mod M. The phase of the
+conjugate reference, in units of 1/1024 turn, is
+
+.. math::
+
+   \psi(n) = \left(\mathrm{rnd}(P \cdot R, 14) - \mathrm{CS}(c)\right) \bmod 1024,
+   \qquad \mathrm{CS}(c) = \mathrm{round}(1024\,c / M)
+
+A quarter-wave table of 256 entries,
+S(o) = round(32767 sin(2 pi (o + 0.5) / 1024)), gives
+SIN(i) = S(o), S(255 - o), -S(o), -S(255 - o) for quadrant i[9:8] = 0 to 3
+and o = i[7:0], and COS(i) = SIN((i + 256) mod 1024). The half-step offset
+rotates every RE of every run by the same pi/1024, which drops out of
+H^H H.
+
+With ``c_r = COS(psi)`` and ``c_i = SIN(psi)``, and the RE y = y_r + j y_i, the
+conjugate multiply gives two 18-bit values:
+
+.. math::
+
+   z_r = \mathrm{rnd}(y_r c_r - y_i c_i, 15), \qquad
+   z_i = \mathrm{rnd}(y_r c_i + y_i c_r, 15)
+
+Port separation and averaging
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+REs form blocks of four from the sop on, block b holding n = 4b to 4b + 3. A
+last block of fewer than four REs is not used. Each block gives the four
+UE-port terms
+
+.. math::
+
+   U_p(b) = \sum_{k=0}^{3} z(4b + k)\,(-j)^{pk}, \qquad p = 0, 1, 2, 3
+
+The 4-point transform separates the UE ports, whose cyclic shifts differ by
+M/4, because each port's reference turns by p/4 of a turn from one comb RE
+to the next. A block belongs to the group of its first RE, g(b) =
+floor(4b / K), so the number of blocks nb(g) of a group may differ from K/4
+when K is not a multiple of four. The sums S_p(g) of U_p(b) over the blocks
+of group g are exact (27 bits). The estimate is
+
+.. math::
+
+   h_p(g) = \mathrm{sat}_{16}\!\left(\mathrm{rnd}(S_p(g) \cdot \mathrm{RB}(nb), 18)\right),
+   \qquad \mathrm{RB}(nb) = \mathrm{round}(2^{16} / nb), \; 1 \le nb \le 64
+
+which divides by the 4 nb terms. Group g of receive port r is written to
+``chbuf`` memory r at address {user, g} as one 128-bit word, UE port p in
+bits [32p+31:32p] with I in the low half. The estimator handles one RE per
+cycle and never stalls. With K of at least 8, each group's averaging is
+done before the next group ends.
+
+Gram
+----
+
+One combined read of the four memories at {user, g} gives H, 4 receive
+ports by 4 UE ports, 16-bit parts. The Gram unit forms the 4 real diagonal
+and 6 complex entries
+
+.. math::
+
+   G_{ij} = \mathrm{rnd}\!\left(\sum_{r=0}^{3} \overline{H_{ri}} H_{rj}, 8\right)
+   \qquad (i \le j)
+
+exactly before the rounding, giving 27-bit parts. The lower entries follow
+as G_ji = conj(G_ij).
+
+Candidates and projection
+-------------------------
+
+Candidate index c runs over rank 1 TPMI 0 to 27 (c = 0 to 27), rank 2 TPMI 0
+to 21 (28 to 49), rank 3 TPMI 0 to 6 (50 to 56) and rank 4 TPMI 0 to 4 (57 to
+61), with the precoders of 3GPP TS 38.211, clause 6.3.1.5, for four antenna
+ports with transform precoding disabled. The coherence capability keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capability
+     - Rank 1
+     - Rank 2
+     - Rank 3
+     - Rank 4
+     - Candidates
+   * - non-coherent
+     - 0-3
+     - 0-5
+     - 0
+     - 0
+     - 12
+   * - partial and non-coherent
+     - 0-11
+     - 0-13
+     - 0-2
+     - 0-2
+     - 32
+   * - full, partial and non-coherent
+     - 0-27
+     - 0-21
+     - 0-6
+     - 0-4
+     - 62
+
+Each precoder is W = V / sqrt(s), where V has entries 0, +-1 and +-j, and s
+is 4, 8, 12 or 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - Candidates
+   * - 4
+     - rank 1 all; rank 2 TPMI 0-13; rank 3 TPMI 0-2; rank 4 TPMI 0
+   * - 8
+     - rank 2 TPMI 14-21; rank 4 TPMI 1-2
+   * - 12
+     - rank 3 TPMI 3-6
+   * - 16
+     - rank 4 TPMI 3-4
+
+The projection unit forms A = V^H G V (rank L, L x L Hermitian) exactly with
+adders and subtractors, giving 31-bit parts, and passes s with it. The
+engine applies s to the noise, because A / s + sigma^2 I = (A + s sigma^2 I)
+/ s and the factor 1/s drops out of every SINR. Candidates outside the
+user's subset are not projected.
+
+Inverse engines
+---------------
+
+An engine takes one candidate (L, A, s) and the occasion's noise register
+sigma^2 (24 bits).
+
+1. Noise term: n_s = s max(sigma^2, 1). A noise variance of 0 counts as 1.
+2. Normalization: m_kk = A_kk + n_s, mx = max over k of max(m_kk, 0), and
+   sh = max(0, bitlen(mx) - 18). Then M_kk = sat_20(rnd(m_kk, sh)),
+   M_ik = sat_20(rnd(A_ik, sh)) for i > k, and n' = max(1, sat_20(rnd(n_s,
+   sh))).
+3. For k = 1 to L, the pivot is d_k = max(M_kk, n'), which is at least the
+   noise term and at least 1 LSB. For k < L:
+
+   a. Reciprocal of d_k, as e = bitlen(d_k) - 1 and x = d_k 2^(18-e)
+      (19 bits, leading one at bit 18). With f = x[17:11],
+      rho_0 = T(f) = round(2^24 / (128 + f + 0.5)), y = rnd(x rho_0, 18),
+      z = 2^18 - y and rho = min(2^17, max(1, rnd(rho_0 z, 17))). Then
+      1/d_k is about rho 2^-(17+e).
+   b. For each i > k: v_i = sat_20(rnd(M_ik rho, 8 + e)), the factor
+      M_ik / d_k with 9 fraction bits.
+   c. For each i > k and k < j < i:
+      M_ij = sat_20(M_ij - rnd(v_i conj(M_jk), 9)), and for j = i:
+      M_ii = sat_20(M_ii - rnd(Re(v_i conj(M_ik)), 9)). Each rounding acts
+      on the exact sum of the two products of its part.
+
+4. Log table: L2(x) = 256 e + LT(f) with e and f as in 3a and
+   LT(f) = round(256 log2(1 + (f + 0.5)/128)).
+5. Layer score: q_k = min(4096, max(0, L2(d_k) - L2(n'))). This is
+   log2(1 + SINR_k) in units of 1/256, where 1 + SINR_k = d_k / n' is the
+   post-MMSE SINR of layer k with the layers before it detected, and the
+   SINR saturates at 2^16 - 1 before the table.
+6. Candidate score: Q = q_1 + ... + q_L (15 bits).
+
+A rank-1 candidate needs no reciprocal. Because the pivots are the layer
+SINRs, Q equals log2 det(I + A / (s sigma^2)) up to rounding.
+
+Each engine accepts a new candidate of any rank at most every 6 cycles and
+gives its result a fixed number of cycles later, whatever the rank, so
+results of one engine leave in the order the candidates entered. Several
+candidates are in flight in each engine, because each reciprocal feeds the
+next dependent multiply. The projection offers each candidate to every
+engine, and the ready engine of lowest index takes it.
+
+Scorer
+------
+
+The scorer keeps one 19-bit sum per candidate in one of two
+``fakeregfile_64x64`` memories (address = candidate index, bits [18:0]); the
+two banks alternate by user. A group-0 result is written; a later group's
+result is added to the stored sum. Once every candidate of the user's last
+group is written, a scan of the bank over the user's subset picks the
+largest sum, the lowest index on ties, and queues the report word. The
+scan runs while the next user's groups go into the other bank.
+
+Scheduler and throughput
+------------------------
+
+The scheduler scores queued users lowest index first. For each group it
+issues one combined read of the four memories, which waits while any of
+them is written. The Gram, projection, engines and scorer form a pipeline
+with valid and ready between units, so the next group's read and Gram run
+while the current group's candidates are in the engines, and the next user
+starts while the last user's bank is scanned. A third user waits for a free
+bank.
+
+Each unit is budgeted at 300 cycles per group. With two engines at 6 cycles
+each, 62 candidates take 186 engine cycles, and the projection needs 186
+entry cycles (28 of rank 1, 66 of rank 2, 42 of rank 3, 50 of rank 4), so a
+group takes about 200 cycles. The statement's limits are 320 cycles a group
+and 5,120 a user, and the workload run measures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Bound
+   * - ``group_cycles``
+     - Largest interval between consecutive reports of single-group users
+       scored back to back, all 62 candidates
+     - 320
+   * - ``user_cycles``
+     - The same for 16-group users
+     - 5,120
+   * - ``report_latency_cycles``
+     - From the last RE of a 16-group user, scored with the block idle, to
+       its report on ``rpt_out_valid``
+     - 5,120
+
+The cycle budget of R6 holds with margin: 16 groups of about 200 cycles are
+3,200 cycles, and the scan of 62 entries, the report queue and the east
+stage add about 70.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Uncertainty
+   * - ``core_clk``
+     - 1.000 ns
+     - 5.000 ns
+     - 30 ps setup, 10 ps hold
+   * - ``axi_clk``
+     - 2.000 ns, edges on every second ``core_clk`` edge
+     - 5.000 ns
+     - 30 ps setup, 10 ps hold
+
+The two clocks come from one source with a fixed phase, so paths between
+them are timed as ordinary paths. Counters and status that the AXI side
+reads live on ``core_clk``. Setup is closed at SS (0.63 V, 100 C) and hold
+at SS and FF; TT is timed as well. ``scan_en`` is 0 in ``func`` and 1 in
+``shift``.
+
+Every register resets synchronously, because the ASAP7 scan flop has no
+reset pin. Each reset port is registered at the pin and once more, and each
+unit takes it through a tap register of its own (interface page, Resets).
+The reset pipeline runs on the ungated clock.
+
+Clock gating
+------------
+
+Every clock gate is ``tpmi_clkgate``, a wrapper around the ASAP7 ICG, with
+its test enable on ``scan_en``. A unit gate stands at each of ``est``,
+``chbuf``, ``gram`` with ``proj``, each engine, ``score`` and the register
+write path. It is enabled one cycle ahead of the unit's first valid and
+while the unit has work, and it is forced open while the unit's reset tap is
+asserted and for one cycle after, so that a synchronous reset reaches every
+register behind it. Valid and control bits are clocked by the unit gate.
+Inside the units, data registers load only with their stage's valid, and
+synthesis gates those banks. Only the trunk, the chain control, the reset
+pipeline and the gate enables run while idle.
+
+Scan
+----
+
+Every flop is a scan flop, swapped in after the floorplan. Chains invert,
+because the ASAP7 scan flop has only an inverted output. There are 8 chains:
+chain 7 holds the ``axi_clk`` domain alone and chains 0 to 6 the
+``core_clk`` domain, balanced in length within 5%. The scan ports stand in
+the RTL with ``scan_out`` tied low, and the chains are stitched by location
+after global placement.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+   north
+   +------------------------------------------------------------------------+
+   | est      |<S0|S1>| gram, proj, sched |<S2|S3>| eng0           | score   |
+   | chain in |   |   | chain centre      |   |   | eng1           | rf0 rf1 |
+   |          +---+---+                   +---+---+                | out     |
+   |  regs, AXI slave, reset pipeline, unit clock gates (south band)         |
+   +------------------------------------------------------------------------+
+   west                     south: AXI, clocks, resets, scan             east
+
+The outline is sized from the first synthesis. Utilization counts standard
+cells with taps and macros over the core area, as sign-off counts it. With
+about 7,000 um2 of cells after scan and 6,086 um2 of macros
+(4 x 16.72 x 84.00 + 2 x 8.36 x 28.00), 54% needs about 24,000 um2 of core,
+about 220 x 110 um. The four channel-buffer SRAMs stand as two back-to-back
+pairs flush with the north edge, pins facing outward: S0 faces the
+estimator, S1 and S2 the Gram channel, S3 the engines. The two register
+files sit near the east edge with their pins toward the scorer. Keep-outs
+are 6 um on pin sides, for hold buffers, and 2 um elsewhere. The SRAM
+keep-outs take about 3,400 um2, which leaves the standard cells near 49% of
+their area at the start.
+
+West and east pins are on M4 and M6, each east pin at its west partner's y
+offset, and south pins on M5 and M7. Signals route on M1 to M7. The chains
+cross the SRAM columns on M6, above their M1 to M4 obstruction.
+
+Clock and power budgets
+-----------------------
+
+``core_clk`` enters at the south edge centre. Its tree runs on M5 to M7
+with double width and spacing, about 150 ps above the unit gates and 150 ps
+below them, inside the 350 ps insertion limit, with at most 80 ps skew over
+every sink, the SRAM clock pins included. The SRAM clock pins hang on the
+register tree. ``axi_clk`` is balanced to the insertion delay of
+``core_clk``.
+
+The supply uses the M1 and M2 rails, VDD and VSS straps on M8 and M9 at a
+pitch of 30 um or less over every channel and SRAM column, and multi-cut
+stacked vias between them. At a 50 um pitch the rails drop about 1.5% and
+a single-cut stack adds 0.7%, so the 30 um pitch and the multi-cut stacks
+keep the block's own drop well inside 3%. The block's supply pins are its M9
+straps, and the SoC grid's drop adds to the block's own.
+
+Sizing
+------
+
+``N_ENG`` (package ``tpmi_pkg``, 1 to 3) is 2 for the first synthesis. The
+figure compared with the planned 50,000 cells is the placed count after
+scan, clock tree and repair, and the value of ``N_ENG`` nearest to it that
+still meets the cycle limits is kept.
+
+Unit interfaces
+---------------
+
+These are the interfaces between units inside ``tpmi``. Each channel is
+valid/ready unless called a pulse or a level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - From, to
+     - Content
+   * - chain to ``est``
+     - The west stage's registered SRS word (valid, sop, eop, carrier,
+       user, rxport, RE), no ready
+   * - ``est`` to ``chbuf``
+     - Write: valid, rxport, address {user, group}, 128-bit word; no ready,
+       writes always go first
+   * - ``est`` to ``sched``
+     - Pulse with the user of a complete occasion; level of each user's
+       captured parameters (groups, coherence, noise, carrier)
+   * - ``sched`` to ``est``
+     - Level: users queued or being scored
+   * - ``est`` to ``regs``
+     - Pulses: run dropped, occasion discarded
+   * - ``sched`` to ``chbuf`` to ``gram``
+     - Read request {user, group} with its context; 512-bit word with its
+       context
+   * - ``gram`` to ``proj``
+     - G (4 diagonal, 6 complex entries) with the context
+   * - ``proj`` to ``eng``
+     - Candidate index, rank, s, A, noise, context; offered to every engine
+   * - ``eng`` to ``score``
+     - Candidate index, score Q, context
+   * - ``score`` to ``sched``
+     - Pulse: bank free; pulse: report queued
+   * - ``score`` to chain
+     - Local report word, valid/ready at the east stage
+
+The context of a group holds the user, group index, last-group flag, bank,
+coherence, noise and carrier.
