@@ -101,29 +101,37 @@ last; a run of one RE has both. Within one carrier, the REs of a run arrive
 without REs of other runs of that carrier between them. REs of other
 carriers may come in between.
 
-The block uses only the REs whose carrier equals ``CTRL.carrier``. A run is
+The block uses only the REs whose carrier equals the present value of
+``CTRL.carrier``; the carrier captured at an occasion's port-0 sop goes only
+into its report. Only the sop word's user and receive-port tags are looked
+at, and the later words of a run belong to it whatever their tags. A run is
 used when the user is enabled at its port-0 sop and its RE count equals
 ``groups`` times ``res_per_group`` of that user. A run is dropped, and
 ``RUN_DROPS`` counts it once, in each of these cases:
 
 * its eop comes before the expected count (short);
-* an RE past the expected count arrives before its eop (long); the rest of
-  the run up to its eop is ignored;
+* an RE past the expected count arrives, even one that carries the eop
+  (long);
 * a sop of the same carrier arrives while it is open (no eop); the new sop
   then starts a run of its own;
 * an eop arrives while no run is open (no sop); REs without sop while no
   run is open are ignored;
 * it does not continue its user's open occasion, as described below.
 
+After a run is dropped or ignored, its words up to its eop or the next sop
+are ignored and counted nowhere, so its eop is not a second drop. An eop
+with no run open also discards the open occasion of the user in its tags.
+
 Occasions
 ---------
 
 An occasion is the four runs of one user, in receive-port order 0, 1, 2, 3.
 
-* A port-0 sop of an enabled user opens an occasion. The user's parameters
-  and ``CTRL.carrier`` are captured at that sop, and the occasion keeps them
-  until its report, whatever is written to the registers meanwhile. An
-  occasion that was still open for that user is discarded first.
+* A port-0 sop discards the user's open occasion, if there is one,
+  whether the user is enabled or not. If the user is enabled, the sop then
+  opens a new occasion: the user's parameters and ``CTRL.carrier`` are
+  captured at that sop, and the occasion keeps them until its report,
+  whatever is written to the registers meanwhile.
 * A sop for receive port k (1 to 3) continues the user's occasion only if it
   is open and its run for port k-1 has ended correctly. Any other sop for
   port k is dropped, and it discards an open occasion of that user.
@@ -134,8 +142,8 @@ An occasion is the four runs of one user, in receive-port order 0, 1, 2, 3.
   the occasion that it would open.
 
 ``OCC_DROPS`` counts each discarded occasion once. A port-0 run that is
-dropped because its user is busy counts once in ``RUN_DROPS`` and once in
-``OCC_DROPS``. The user enable is looked at only at sops of a user with no
+dropped, for any reason, counts once in ``RUN_DROPS`` and once in
+``OCC_DROPS``, because its sop opened the occasion. The user enable is looked at only at sops of a user with no
 open occasion: there the runs of a disabled user are ignored and not
 counted, while a port-1 to port-3 sop of an enabled user is dropped and
 counted. An open occasion goes on after its user is disabled.
@@ -209,7 +217,8 @@ Register map
 Every register is 32 bits wide and sits at a word address. Writes with
 ``s_axi_wstrb`` other than 4'b1111 write only the strobed bytes. Reads of
 addresses that hold no register return 0, and writes to them are ignored.
-Every response is OKAY. Fields not named read 0.
+Every response is OKAY. Registers keep only their named fields, and other
+bits read 0. ``CLEAR`` acts when byte 0 is strobed and bit 0 is 1.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +260,7 @@ Every response is OKAY. Fields not named read 0.
    * - 0x01C
      - ``STATUS``
      - R
-     - [15:0] users queued or being scored, [16] scorer busy
+     - [15:0] users queued or being scored, [16] any of them set
    * - 0x100 + 0x20 u
      - ``ZC(u)``
      - RW
@@ -277,8 +286,11 @@ Every response is OKAY. Fields not named read 0.
 
 The user registers of user u (0 to 15) reset to 0. Software keeps each
 user's fields in their legal ranges: q from 1 to N_ZC - 1, N_ZC from 11 to
-2047, n_cs below 8 on comb 2 and below 12 on comb 4, REs per group from 8
-to 255. Other values give defined but meaningless results.
+2047, n_cs below 4 on comb 2 and below 6 on comb 4, REs per group from 8 to
+255. Other values give defined but meaningless results. The n_cs limit is
+half of n_cs_max, because from there on 3GPP TS 38.211, clause 6.4.1.4.3,
+moves UE ports 1 and 3 of a four-port SRS to the other comb offset, where
+the 4-point transform can't separate them.
 
 The core counters and status are kept on ``core_clk`` and read by the AXI
 side as levels. A write of ``CLEAR`` is seen by the core as one event, since

@@ -98,6 +98,9 @@ conjugate reference, in units of 1/1024 turn, is
    \psi(n) = \left(\mathrm{rnd}(P \cdot R, 14) - \mathrm{CS}(c)\right) \bmod 1024,
    \qquad \mathrm{CS}(c) = \mathrm{round}(1024\,c / M)
 
+Every ``round`` in this page, in table constants and in the value software
+writes to ``ZC_RECIP``, is half up; none of the tables meets an exact half.
+
 A quarter-wave table of 256 entries,
 S(o) = round(32767 sin(2 pi (o + 0.5) / 1024)), gives
 SIN(i) = S(o), S(255 - o), -S(o), -S(255 - o) for quadrant i[9:8] = 0 to 3
@@ -306,7 +309,7 @@ and 5,120 a user, and the workload run measures:
        its report on ``rpt_out_valid``
      - 5,120
 
-The cycle budget of R6 holds with margin: 16 groups of about 200 cycles are
+The cycle budget holds with margin: 16 groups of about 200 cycles are
 3,200 cycles, and the scan of 62 entries, the report queue and the east
 stage add about 70.
 

@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it. Each finding below came with a failing case, and the plan was changed as
+stated. A second reading of the plan added S1 to S3. The last column names
+the test or run that covers the finding. Bench runs are the ``+test=`` runs
+of ``tb/tpmi_tb.sv``, model tests are under ``model/tests``, and unit tests
+under ``tests/unit``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - blocker
+     - With a base cyclic shift of 1 on comb 4, a reference built from root
+       and length alone leaves a ramp of 1/12 turn per RE, so every 4-RE
+       block turns by 120 degrees and each group sums to zero.
+     - The reference includes the base cyclic shift as a phase per comb RE,
+       in the RTL and in the model.
+     - Bench run ``subsets`` (several n_cs on comb 2 and comb 4, estimates
+       bit-exact); model test of the n_cs = 1 case
+   * - R2
+     - blocker
+     - An idle estimator whose gate sits at the clock root loses the first
+       RE of a run, because the RE leaves the west register before the gate
+       passes an edge.
+     - The estimator takes the stream through two ungated stages, and its
+       gate opens from the west stage's valid.
+     - Bench runs start every run from an idle block; the first RE's
+       estimate is checked bit-exact
+   * - R3
+     - blocker
+     - With ``axi_rst_n`` held low and the AXI side idle, the register write
+       gate never opens, so the registers never reset. An engine gate that
+       closes before a deeper reset tap acts leaves valid bits set.
+     - Every gate is forced open while its unit's reset tap is asserted and
+       one cycle after. Valid and control bits are clocked by the unit gate.
+     - Bench runs ``reset_core`` and ``reset_axi``, idle and in mid-traffic;
+       the four-state check of control outputs after reset
+   * - R4
+     - blocker
+     - At 200 x 100 um with the keep-outs, the SRAM pairs take 99 of 200 um,
+       which leaves 67% density and 21 um of width for the engines.
+     - Utilization is counted as sign-off counts it, about 220 x 110 um, and
+       the engines may reach into the south band.
+     - Floorplan check in CI (utilization, keep-outs); placement density at
+       the first placement
+   * - R5
+     - major
+     - With round-robin merging, a local report and an upstream word in the
+       same cycle delay the upstream word to 4 cycles, and to 5 after two
+       copies.
+     - Upstream words have strict priority, and local reports take only
+       empty slots.
+     - Bench run ``chain`` with colliding reports, latency asserted at 3
+   * - R6
+     - major
+     - At 320 cycles a group, 16 groups fill 5,120 cycles, and the scan,
+       queue and east stage add about 66 more.
+     - Each unit is budgeted at 300 cycles a group, and the figures are
+       report intervals, with the latency as a figure of its own.
+     - Bench run ``workload``, its FIGURE lines and the sign-off goals
+   * - R7
+     - major
+     - A one-cycle drop event between two ``axi_clk`` edges is missed by a
+       counter on ``axi_clk``.
+     - Counters and sticky status live on ``core_clk`` and are read as
+       levels. The CLEAR write is edge-detected in the core.
+     - Bench run ``malformed`` with drops on both ``axi_clk`` phases;
+       ``axi`` with CLEAR
+   * - R8
+     - major
+     - A reset of one copy during another carrier's run leaves a hole in the
+       downstream run, and upstream reports in the skid buffers are lost.
+     - ``core_rst_n`` is common to the row. Port behaviour is stated in
+       edges from the sampling edge. Runs are length-checked.
+     - Bench run ``reset_core`` edge by edge; ``malformed`` (short, long, no
+       sop, no eop)
+   * - R9
+     - major
+     - Ports 0 and 1 of a user dropped while it is scored and ports 2 and 3
+       kept, or a new root written between two runs, mix two occasions or
+       two parameter sets in one H.
+     - Parameters and carrier are captured per occasion, a drop drops the
+       whole occasion, and a busy user's port-0 sop is dropped.
+     - Bench run ``malformed`` (occasion during scoring, parameter write
+       between runs)
+   * - R10
+     - major
+     - Noise variance 0 with a rank-1 channel and a rank-4 candidate gives
+       a pivot of zero or less, with no defined reciprocal or SINR.
+     - Pivots are clamped to the noise term and to 1 LSB, a noise of 0
+       counts as 1 LSB, and the SINR saturates before the table.
+     - Model tests; bench run ``limits``; engine unit test edge cases
+   * - R11
+     - major
+     - A 16 x 16 multiply in one stage needs about 1,000 ps at SS against
+       970 ps.
+     - Every multiply of 16 bits or more takes two stages (``tpmi_mult``).
+     - Placed timing at SS in the first placement; SLVT share counted
+   * - R12
+     - major
+     - Insertion at the far corners through a root gate, trunk repeaters,
+       a bank gate and leaves reaches 328 to 375 ps at SS.
+     - Unit gates stand at their units on a balanced trunk.
+     - The clock script on the routed design, every corner
+   * - R13
+     - major
+     - Rails between M9 straps 50 um apart drop about 1.5%, and a single-cut
+       stack adds 0.7%.
+     - Straps at a pitch of 30 um or less with multi-cut stacks.
+     - Sign-off ir, with its figure in runs/
+   * - R14
+     - major
+     - Counting 49,500 logic cells as the size leaves out about 5,500 hold,
+       tree and repair cells.
+     - The placed count after scan, tree and repair sets ``N_ENG``.
+     - Cell counts at synthesis and placement in runs/
+   * - S1
+     - major
+     - A user enabled, or the core released from reset, between the runs of
+       one SRS occasion: ports 2 and 3 of occasion A opened an occasion that
+       ports 0 and 1 of occasion B completed, so H mixed two occasions.
+     - Runs are taken in port order 0 to 3, only a port-0 sop opens an
+       occasion, and any other sop closes it until the next port-0 sop.
+     - Bench run ``malformed`` (enable between runs); ``reset_core``
+       (release between runs); model tests
+   * - S2
+     - major
+     - A full-band SRS in 16 groups has 51 REs a group at comb 4 and 102 at
+       comb 2, so 4-RE blocks cross group boundaries, and the plan left
+       open whether blocks restart, drop REs or continue.
+     - Blocks run continuously from the sop, a block belongs to the group of
+       its first RE, and the average divides by the blocks accumulated.
+     - Bench run ``subsets`` with 51 and 102 REs a group; model tests;
+       estimator unit test
+   * - S3
+     - major
+     - The codebook scales W^H G W by 1/4, 1/8, 1/12 or 1/16. With
+       G = 4 sigma^2 I and only the 0, +-1, +-j entries applied, rank 4 TPMI
+       3 wins over TPMI 0, where both should score 4 and TPMI 0 win the tie.
+     - The projection works with unscaled entries and passes the scale s
+       with each candidate, and the engine uses s sigma^2 as its noise term.
+     - Model test of the G = 4 sigma^2 I case; engine unit test over every
+       scale; bench run ``limits``

@@ -1,0 +1,1 @@
+"""Faience-TPMI reference model"""
