@@ -214,7 +214,12 @@ is 4, 8, 12 or 16:
      - rank 4 TPMI 3-4
 
 The projection unit forms A = V^H G V (rank L, L x L Hermitian) exactly with
-adders and subtractors, giving 31-bit parts, and passes s with it. The
+adders and subtractors, giving 31-bit parts, and passes s with it. It
+issues a group's candidates in a fixed order that mixes the ranks, so that
+the engines stay busy while rank-3 and rank-4 entries are formed. The first
+12 positions of that order are the non-coherent subset and the first 32
+the partial one. Sums are kept by candidate index, so the order changes no
+result. The
 engine applies s to the noise, because A / s + sigma^2 I = (A + s sigma^2 I)
 / s and the factor 1/s drops out of every SINR. Candidates outside the
 user's subset are not projected.

@@ -1,0 +1,33 @@
+// Behavioural model of the fakeregfile_64x64 register file
+
+module fakeregfile_64x64 (
+  input  wire        rclk,
+  input  wire        wclk,
+  output reg  [63:0] rdata_out,
+  input  wire        wen_in,
+  input  wire        ren_in,
+  input  wire [5:0]  raddr_in,
+  input  wire [5:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in
+);
+
+  reg [63:0] memory [0:63];
+
+  // read at rclk, data held while ren_in is low
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+  // Write at wclk with the bit mask. Both ports update through nonblocking
+  // assignments, so a read and a write of one word at the same edge return
+  // the old word.
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
