@@ -1,0 +1,56 @@
+# Tools of the tpmi flow
+
+# Synthesis: a Tcl script, with its settings in the environment
+SYNTH = gatesyn
+SYNTH_CMD = $(SYNTH) tools/synth.tcl
+
+# Place and route, in OpenROAD's command language
+PNR = laypnr
+PNR_CMD = $(PNR) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# Simulation
+SIM = poppy
+
+# Equivalence
+EQUIV = eqcheck
+
+# Equivalence of the placed netlist with the RTL. The reference leaves out
+# scan_out, which the RTL ties low, and the proof holds scan_en at 0. The
+# checker wants its inputs one folder below its real working folder.
+EQUIV_DIR = $(BUILD)/equiv
+comma = ,
+empty =
+space = $(empty) $(empty)
+EQUIV_LIBS = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIB_FILES),'$(lib)'))
+
+.PHONY: equiv
+equiv: $(BUILD)/4_place.odb
+	@rm -rf $(EQUIV_DIR)
+	@mkdir -p $(EQUIV_DIR)/in
+	@echo "equiv: writing the reference from $(words $(RTL_FILES)) RTL files"
+	$(SYNTH) ref --top tpmi $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) 2>&1 | tee $(EQUIV_DIR)/ref.log
+	@echo "equiv: writing the placed netlist"
+	BUILD_DIR=$(BUILD) STAGE=4_place NETLIST_OUT=$(EQUIV_DIR)/in/net.v $(PNR_CMD) flow/netlist.tcl 2>&1 | tee $(EQUIV_DIR)/netlist.log
+	cp -r $(BUILD)/1_synth/hints $(EQUIV_DIR)/in/hints
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'tpmi'" \
+	  "verilog_design2_top: 'tpmi'" \
+	  "liberty_files: [$(EQUIV_LIBS)]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['core_clk', 'axi_clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/hints']" \
+	  "threads: $(NUM_CORES)" \
+	  "budget_wall_s: 1500" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'equiv.log'" > $(EQUIV_DIR)/job.yaml
+	@echo "equiv: proving the placed netlist equal to the RTL"
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
+	@echo "equiv: passed"
