@@ -1,0 +1,15 @@
+# Netlist of a stage for the equivalence proof
+
+source flow/common.tcl
+read_platform
+read_db $::env(BUILD_DIR)/$::env(STAGE).odb
+
+# Take the scan outputs off, since the RTL ties them low
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $::env(NETLIST_OUT)
+puts "netlist: wrote $::env(NETLIST_OUT)"

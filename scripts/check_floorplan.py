@@ -1,0 +1,565 @@
+#!/usr/bin/env python3
+"""Floorplan check of a placed tpmi DEF."""
+
+import argparse
+import re
+import sys
+
+SRAM = "fakeram_256x128"
+REGFILE = "fakeregfile_64x64"
+SRAM_ORIENTS = ["N", "FN", "N", "FN"]
+SRAM_SIDES = ["west", "east", "west", "east"]
+CORE_CHAINS = 7
+AXI_CHAIN = 7
+CHAIN_BALANCE = 1.05
+TREE_FANOUT = 64
+WEST_LAYERS = {"M4", "M6"}
+SOUTH_LAYERS = {"M5", "M7"}
+SUPPLY_LAYERS = {"M1", "M2", "M8", "M9"}
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+SIGNAL_TOP = "M7"
+# flip of a master's side for each DEF orientation
+SIDE_FLIP = {
+    "N": {"west": "west", "east": "east", "south": "south", "north": "north"},
+    "FN": {"west": "east", "east": "west", "south": "south", "north": "north"},
+    "S": {"west": "east", "east": "west", "south": "north", "north": "south"},
+    "FS": {"west": "west", "east": "east", "south": "north", "north": "south"},
+}
+
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                elif name is None:
+                    continue
+                elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+                elif words[0] == "CLASS" and not pin:
+                    masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    masters[name]["pins"][pin] = {"direction": "", "use": "SIGNAL", "rects": []}
+                elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif pin and words[0] == "DIRECTION":
+                    masters[name]["pins"][pin]["direction"] = words[1]
+                elif pin and words[0] == "USE":
+                    masters[name]["pins"][pin]["use"] = words[1]
+                elif pin and words[0] == "RECT":
+                    masters[name]["pins"][pin]["rects"].append([float(value) for value in words[1:5]])
+    return masters
+
+
+def statements(lines):
+    text = []
+    for line in lines:
+        text.append(line)
+        if line.rstrip().endswith(";"):
+            yield " ".join(text).split()
+            text = []
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "special": [], "rows": []}
+    section = None
+    body = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[0] == "UNITS":
+                    design["dbu"] = int(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                    design["die"] = numbers[:4]
+                elif words[0] == "ROW":
+                    x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+                    design["rows"].append((x, y, x + count * step))
+                elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                    section = words[0]
+                    body = []
+            elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                parse_section(design, section, body)
+                section = None
+            else:
+                body.append(line)
+    return design
+
+
+def parse_section(design, section, body):
+    for words in statements(body):
+        if words[0] != "-":
+            continue
+        name = words[1]
+        if section == "COMPONENTS":
+            component = {"master": words[2], "place": None, "orient": None, "halo": None}
+            for index, word in enumerate(words):
+                if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                    component["place"] = (int(words[index + 2]), int(words[index + 3]))
+                    component["orient"] = words[index + 5]
+                    component["status"] = word
+                elif word == "HALO":
+                    component["halo"] = [int(value) for value in words[index + 1:index + 5]]
+            design["components"][name] = component
+        elif section == "PINS":
+            pin = {"layer": None, "place": None}
+            for index, word in enumerate(words):
+                if word == "LAYER":
+                    pin["layer"] = words[index + 1]
+                elif word in ("PLACED", "FIXED"):
+                    pin["place"] = (int(words[index + 2]), int(words[index + 3]))
+                elif word == "DIRECTION":
+                    pin["direction"] = words[index + 1]
+            design["pins"][name] = pin
+        elif section == "NETS":
+            members = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+            wires = [words[index + 1] for index, word in enumerate(words) if word in ("ROUTED", "NEW", "FIXED")]
+            design["nets"][name] = {"members": members, "layers": wires}
+        elif section == "SPECIALNETS":
+            parse_special(design, words)
+
+
+def parse_special(design, words):
+    index = 0
+    while index < len(words):
+        if words[index] in ("ROUTED", "NEW", "FIXED"):
+            layer = words[index + 1]
+            points = []
+            cursor = index + 2
+            while cursor < len(words) and words[cursor] not in ("NEW", ";") and len(points) < 2:
+                if words[cursor] == "(":
+                    x = words[cursor + 1]
+                    y = words[cursor + 2]
+                    points.append((x, y))
+                    cursor += 4
+                else:
+                    cursor += 1
+            if len(points) == 2:
+                (x0, y0), (x1, y1) = points
+                x0 = int(x0)
+                y0 = int(y0)
+                x1 = x0 if x1 == "*" else int(x1)
+                y1 = y0 if y1 == "*" else int(y1)
+                design["special"].append((layer, abs(x1 - x0) + abs(y1 - y0)))
+            index = cursor
+        else:
+            index += 1
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, faults, detail=""):
+        if faults:
+            self.failed += 1
+            print(f"FAIL {name}: {len(faults)} faults")
+            for fault in faults[:10]:
+                print(f"     {fault}")
+        else:
+            self.passed += 1
+            print(f"PASS {name}{': ' + detail if detail else ''}")
+
+
+def component_box(component, masters, dbu):
+    width, height = masters[component["master"]]["size"]
+    x, y = component["place"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + round(width * dbu), y + round(height * dbu))
+
+
+def pin_side(master):
+    """Side of the master that holds its signal pins, in its own frame."""
+    width, height = master["size"]
+    sides = set()
+    for pin in master["pins"].values():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for x0, y0, x1, y1 in pin["rects"]:
+            if x0 <= 0.001:
+                sides.add("west")
+            elif x1 >= width - 0.001:
+                sides.add("east")
+            elif y0 <= 0.001:
+                sides.add("south")
+            elif y1 >= height - 0.001:
+                sides.add("north")
+    return sides.pop() if len(sides) == 1 else "mixed"
+
+
+def check_outline(report, design, masters, args):
+    dbu = design["dbu"]
+    die = design["die"]
+    rows = design["rows"]
+    row_height = max(m["size"][1] for m in masters.values() if m["class"] == "CORE WELLTAP")
+    core = [
+        min(row[0] for row in rows),
+        min(row[1] for row in rows),
+        max(row[2] for row in rows),
+        max(row[1] for row in rows) + round(row_height * dbu),
+    ]
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
+    used = 0.0
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        if master["class"] == "CORE SPACER":
+            continue
+        if master["class"].startswith("CORE") or master["class"].startswith("BLOCK"):
+            width, height = master["size"]
+            used += width * height
+    utilization = 100.0 * used / core_area
+    faults = []
+    if abs(utilization - args.utilization) > args.utilization_tolerance:
+        faults.append(f"utilization {utilization:.1f}% against {args.utilization}% +- {args.utilization_tolerance}")
+    report.check("utilization", faults, f"{utilization:.1f}% of {core_area:.0f} um2")
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    faults = []
+    if not 1.8 <= aspect <= 2.2:
+        faults.append(f"outline {aspect:.2f}:1, not about 2:1")
+    report.check("outline", faults, f"{(die[2] - die[0]) / dbu:.2f} x {(die[3] - die[1]) / dbu:.2f} um, {aspect:.2f}:1")
+    return core
+
+
+def check_macros(report, design, masters, core):
+    dbu = design["dbu"]
+    components = design["components"]
+    srams = sorted((component_box(c, masters, dbu)[0], name) for name, c in components.items() if c["master"] == SRAM)
+    regfiles = [name for name, c in components.items() if c["master"] == REGFILE]
+    faults = []
+    if len(srams) != 4 or len(regfiles) != 2:
+        faults.append(f"found {len(srams)} {SRAM} and {len(regfiles)} {REGFILE}")
+        report.check("macro orientation", faults)
+        return
+    boxes = [component_box(components[name], masters, dbu) for x, name in srams]
+    side = pin_side(masters[SRAM])
+    for index, (x, name) in enumerate(srams):
+        component = components[name]
+        if component["orient"] != SRAM_ORIENTS[index]:
+            faults.append(f"S{index} {name} is {component['orient']}, not {SRAM_ORIENTS[index]}")
+        facing = SIDE_FLIP.get(component["orient"], {}).get(side)
+        if facing != SRAM_SIDES[index]:
+            faults.append(f"S{index} {name} has its pins on the {facing} side, not the {SRAM_SIDES[index]}")
+        if abs(boxes[index][3] - core[3]) > 0.1 * dbu:
+            faults.append(f"S{index} {name} is not flush with the north edge of the core")
+    for left, right in ((0, 1), (2, 3)):
+        if boxes[left][2] != boxes[right][0]:
+            faults.append(f"S{left} and S{right} are not back to back")
+    side = pin_side(masters[REGFILE])
+    for name in regfiles:
+        component = components[name]
+        box = component_box(component, masters, dbu)
+        facing = SIDE_FLIP.get(component["orient"], {}).get(side)
+        if facing != "west":
+            faults.append(f"{name} has its pins on the {facing} side, not toward the scorer")
+        if box[0] < boxes[3][2] or core[2] - box[2] > 30 * dbu:
+            faults.append(f"{name} is not near the east edge")
+    report.check("macro orientation", faults, "S0 to S3 N FN N FN, back to back and flush north, register files at the east edge")
+
+
+def check_keepouts(report, design, masters, args):
+    dbu = design["dbu"]
+    components = design["components"]
+    faults = []
+    zones = []
+    for name, component in components.items():
+        master = masters[component["master"]]
+        if not master["class"].startswith("BLOCK"):
+            continue
+        halo = component["halo"]
+        if halo is None:
+            faults.append(f"{name} has no keep-out")
+            continue
+        side = pin_side(master)
+        wanted = {"west": args.halo, "south": args.halo, "east": args.halo, "north": args.halo}
+        wanted[side] = args.pin_halo
+        for value, edge in zip(halo, ("west", "south", "east", "north")):
+            if value < round(wanted[edge] * dbu):
+                faults.append(f"{name} keep-out {value / dbu} um on its {edge} side, under {wanted[edge]} um")
+        # the halo is given in the master's frame
+        left, bottom, right, top = halo
+        if component["orient"] in ("FN", "S"):
+            left, right = right, left
+        if component["orient"] in ("S", "FS"):
+            bottom, top = top, bottom
+        x0, y0, x1, y1 = component_box(component, masters, dbu)
+        zones.append((name, x0 - left, y0 - bottom, x1 + right, y1 + top))
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if master is None or not master["class"].startswith("CORE") or component["place"] is None:
+            continue
+        # end caps stand at the ends of the rows that the macros cut
+        if master["class"] == "CORE WELLTAP":
+            continue
+        x0, y0, x1, y1 = component_box(component, masters, dbu)
+        for zone, zx0, zy0, zx1, zy1 in zones:
+            if x0 < zx1 and zx0 < x1 and y0 < zy1 and zy0 < y1:
+                faults.append(f"{name} lies in the keep-out of {zone}")
+    report.check("keep-outs", faults, f"{args.pin_halo} um on pin sides, {args.halo} um elsewhere, no cell inside")
+
+
+def partner(name):
+    if name == "rpt_in_ready":
+        return "rpt_out_ready"
+    return name.replace("srs_in_", "srs_out_", 1).replace("rpt_in_", "rpt_out_", 1)
+
+
+def side_of(pin, die):
+    x, y = pin["place"]
+    if x <= die[0] + 1000 and x < die[2] / 2:
+        return "west"
+    if x >= die[2] - 1000:
+        return "east"
+    if y <= die[1] + 1000:
+        return "south"
+    return "north"
+
+
+def check_pins(report, design):
+    die = design["die"]
+    pins = design["pins"]
+    faults = []
+    for name, pin in pins.items():
+        if name in ("VDD", "VSS"):
+            continue
+        if pin["place"] is None:
+            faults.append(f"{name} is not placed")
+            continue
+        side = side_of(pin, die)
+        if name.startswith(("srs_in_", "rpt_in_")):
+            wanted, layers = "west", WEST_LAYERS
+        elif name.startswith(("srs_out_", "rpt_out_")):
+            wanted, layers = "east", WEST_LAYERS
+        else:
+            wanted, layers = "south", SOUTH_LAYERS
+        if side != wanted:
+            faults.append(f"{name} is on the {side} edge, not the {wanted}")
+        if pin["layer"] not in layers:
+            faults.append(f"{name} is on {pin['layer']}, not {' or '.join(sorted(layers))}")
+        if wanted == "west":
+            other = pins.get(partner(name))
+            if other is None or other["place"] is None:
+                faults.append(f"{name} has no east partner")
+            elif other["place"][1] != pin["place"][1] or other["layer"] != pin["layer"]:
+                faults.append(f"{partner(name)} is not level with {name}")
+    clock = pins.get("core_clk")
+    if clock is None or abs(clock["place"][0] - (die[0] + die[2]) / 2) > 2 * design["dbu"]:
+        faults.append("core_clk is not at the centre of the south edge")
+    report.check("pin sides", faults, "west and east on M4 and M6 with partners level, south on M5 and M7, core_clk at the centre")
+
+
+def trace_clock(net_name, nets, components, masters, seen=None):
+    """Follow a clock net back through gates and buffers to its port."""
+    seen = seen or set()
+    if net_name in seen or net_name not in nets:
+        return None
+    seen.add(net_name)
+    for instance, pin in nets[net_name]["members"]:
+        if instance == "PIN":
+            return pin
+    for instance, pin in nets[net_name]["members"]:
+        component = components.get(instance)
+        if component is None:
+            continue
+        master = masters[component["master"]]
+        if master["pins"].get(pin, {}).get("direction") != "OUTPUT":
+            continue
+        for source in ("CLK", "A"):
+            source_net = net_of(instance, source, nets)
+            if source_net:
+                return trace_clock(source_net, nets, components, masters, seen)
+    return None
+
+
+PIN_NETS = {}
+
+
+def net_of(instance, pin, nets):
+    if not PIN_NETS:
+        for name, net in nets.items():
+            for member in net["members"]:
+                PIN_NETS[member] = name
+    return PIN_NETS.get((instance, pin))
+
+
+def follow_buffers(net, nets, components):
+    """The loads of a net, looking through the buffers that repair puts in."""
+    ends = []
+    queue = [net]
+    while queue:
+        current = queue.pop()
+        for instance, pin in nets[current]["members"]:
+            component = components.get(instance)
+            if component is not None and component["master"].startswith("BUF") and pin == "A":
+                output = net_of(instance, "Y", nets)
+                if output is not None:
+                    queue.append(output)
+            elif instance == "PIN" or pin != "QN":
+                ends.append((instance, pin))
+    return net, ends
+
+
+def samples_port(flop, nets, components):
+    """A flop whose D comes from an input port, directly or through buffers."""
+    net = net_of(flop, "D", nets)
+    while net is not None:
+        members = nets[net]["members"]
+        if any(instance == "PIN" for instance, pin in members):
+            return True
+        drivers = [instance for instance, pin in members
+                   if pin == "Y" and components.get(instance, {}).get("master", "").startswith("BUF")]
+        net = net_of(drivers[0], "A", nets) if drivers else None
+    return False
+
+
+def check_chains(report, design, masters):
+    nets = design["nets"]
+    components = design["components"]
+    faults = []
+    flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    gates = {name for name, c in components.items() if c["master"].startswith("ICG")}
+    lengths = []
+    stitched = set()
+    for chain in range(CORE_CHAINS + 1):
+        net = net_of("PIN", f"scan_in[{chain}]", nets)
+        visited = []
+        while net is not None:
+            net, ends = follow_buffers(net, nets, components)
+            if ("PIN", f"scan_out[{chain}]") in ends:
+                break
+            successors = [instance for instance, pin in ends if pin == "SI" and instance in flops]
+            if len(successors) != 1:
+                faults.append(f"chain {chain} breaks on net {net}")
+                net = None
+                break
+            flop = successors[0]
+            if flop in stitched:
+                faults.append(f"chain {chain} loops at {flop}")
+                net = None
+                break
+            stitched.add(flop)
+            visited.append(flop)
+            net = net_of(flop, "QN", nets)
+        if net is None:
+            if not faults or f"chain {chain}" not in faults[-1]:
+                faults.append(f"chain {chain} does not reach scan_out[{chain}]")
+            lengths.append(len(visited))
+            continue
+        lengths.append(len(visited))
+        wanted = "axi_clk" if chain == AXI_CHAIN else "core_clk"
+        for flop in visited:
+            clock = trace_clock(net_of(flop, "CLK", nets), nets, components, masters)
+            if clock != wanted:
+                faults.append(f"chain {chain} holds {flop} on {clock}, not {wanted}")
+                break
+        if visited and samples_port(visited[-1], nets, components):
+            faults.append(f"chain {chain} ends on {visited[-1]}, which samples a port")
+    missing = flops - stitched
+    if missing:
+        faults.append(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
+    core = lengths[:CORE_CHAINS]
+    if core and min(core) > 0 and max(core) > CHAIN_BALANCE * min(core):
+        faults.append(f"core_clk chains {min(core)} to {max(core)} flops, over 5% apart")
+
+    # scan_en reaches every scan flop and clock gate through buffers alone
+    reached = set()
+    widest = 0
+    queue = [net_of("PIN", "scan_en", nets)]
+    while queue:
+        net = queue.pop()
+        if net is None:
+            continue
+        loads = [(instance, pin) for instance, pin in nets[net]["members"] if instance != "PIN"]
+        enables = [instance for instance, pin in loads if pin == "SE"]
+        widest = max(widest, len(loads))
+        reached.update(enables)
+        for instance, pin in loads:
+            master = components[instance]["master"]
+            if master.startswith("BUF") and pin == "A":
+                queue.append(net_of(instance, "Y", nets))
+    if reached != flops | gates:
+        faults.append(f"scan_en reaches {len(reached)} of {len(flops | gates)} scan flops and clock gates")
+    if widest > TREE_FANOUT:
+        faults.append(f"a net of the scan_en tree drives {widest} pins, over {TREE_FANOUT}")
+    report.check("chains", faults, f"lengths {' '.join(str(length) for length in lengths)}, scan_en tree fanout {widest} at most")
+
+
+def layer_range(text):
+    low, high = text.split("-")
+    return LAYER_ORDER.index(low), LAYER_ORDER.index(high)
+
+
+def check_layers(report, design, args):
+    faults = []
+    low, high = layer_range(args.signal_layers)
+    if low < LAYER_ORDER.index("M1") or high > LAYER_ORDER.index(SIGNAL_TOP):
+        faults.append(f"signal layers {args.signal_layers} reach beyond M1 to {SIGNAL_TOP}")
+    low, high = layer_range(args.clock_layers)
+    if high > LAYER_ORDER.index(SIGNAL_TOP):
+        faults.append(f"clock layers {args.clock_layers} reach beyond {SIGNAL_TOP}")
+    for name, net in design["nets"].items():
+        above = [layer for layer in net["layers"] if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > LAYER_ORDER.index(SIGNAL_TOP)]
+        if above:
+            faults.append(f"net {name} is routed on {above[0]}")
+    straps = {}
+    for layer, length in design["special"]:
+        if length > 2 * design["dbu"]:
+            straps[layer] = straps.get(layer, 0) + 1
+    for layer in straps:
+        if layer not in SUPPLY_LAYERS:
+            faults.append(f"supply straps on {layer}, outside {' '.join(sorted(SUPPLY_LAYERS))}")
+    for layer in ("M8", "M9"):
+        if layer not in straps:
+            faults.append(f"no supply straps on {layer}")
+    report.check("routing layers", faults, f"signals {args.signal_layers}, clocks {args.clock_layers}, supply straps on {' '.join(sorted(straps))}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--utilization", type=float, default=54.0)
+    parser.add_argument("--utilization-tolerance", type=float, default=2.0)
+    parser.add_argument("--pin-halo", type=float, default=6.0)
+    parser.add_argument("--halo", type=float, default=2.0)
+    parser.add_argument("--signal-layers", default="M2-M7")
+    parser.add_argument("--clock-layers", default="M5-M7")
+    args = parser.parse_args()
+
+    print(f"floorplan check: reading {args.def_file}")
+    masters = read_lefs(args.lef)
+    design = read_def(args.def_file)
+    unknown = sorted({c["master"] for c in design["components"].values()} - set(masters))
+    if unknown:
+        print(f"FAIL masters: no LEF for {', '.join(unknown[:5])}")
+        print("0 passed, 1 failed")
+        return 1
+    print(f"floorplan check: {len(design['components'])} components, {len(design['pins'])} pins, {len(design['nets'])} nets")
+    report = Report()
+    core = check_outline(report, design, masters, args)
+    check_macros(report, design, masters, core)
+    check_keepouts(report, design, masters, args)
+    check_pins(report, design)
+    check_chains(report, design, masters)
+    check_layers(report, design, args)
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

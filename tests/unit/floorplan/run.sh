@@ -1,0 +1,48 @@
+#!/bin/bash
+# Floorplan check on a whole and a broken floorplan
+
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+lef_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+lefs=(--lef "$lef_dir/asap7_tech_1x_201209.lef"
+      --lef "$lef_dir/asap7sc7p5t_28_L_1x_220121a.lef"
+      --lef "$lef_dir/fakeram_256x128.lef"
+      --lef "$lef_dir/fakeregfile_64x64.lef")
+passed=0
+failed=0
+
+# Pass the whole floorplan
+echo "floorplan test: whole floorplan"
+python3 "$here/make_def.py" whole > "$work/whole.def"
+if python3 "$root/scripts/check_floorplan.py" "$work/whole.def" "${lefs[@]}" > "$work/whole.log" 2>&1; then
+  echo "floorplan test: whole floorplan passes"
+  passed=$((passed + 1))
+else
+  cat "$work/whole.log"
+  echo "floorplan test: whole floorplan fails"
+  failed=$((failed + 1))
+fi
+
+# Fail the floorplan with S1 turned and an east pin off its partner
+echo "floorplan test: broken floorplan"
+python3 "$here/make_def.py" broken > "$work/broken.def"
+if python3 "$root/scripts/check_floorplan.py" "$work/broken.def" "${lefs[@]}" > "$work/broken.log" 2>&1; then
+  cat "$work/broken.log"
+  echo "floorplan test: broken floorplan passes"
+  failed=$((failed + 1))
+elif grep -q "S1 .* is N, not FN" "$work/broken.log" && grep -q "srs_out_re\[2\] is not level with srs_in_re\[2\]" "$work/broken.log" \
+    && grep -q "^5 passed, 2 failed$" "$work/broken.log"; then
+  grep "^FAIL\|^     " "$work/broken.log"
+  echo "floorplan test: broken floorplan fails on its two faults"
+  passed=$((passed + 1))
+else
+  cat "$work/broken.log"
+  echo "floorplan test: broken floorplan fails for another reason"
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
