@@ -137,7 +137,8 @@ An occasion is the four runs of one user, in receive-port order 0, 1, 2, 3.
   port k is dropped, and it discards an open occasion of that user.
 * A dropped run discards its user's open occasion.
 * The occasion is complete when its port-3 run ends correctly. The user is
-  then queued for scoring.
+  then queued for scoring, and counts as queued from that eop on, although
+  ``STATUS`` shows it some 20 to 40 cycles later.
 * A port-0 sop for a user that is queued or being scored drops that run and
   the occasion that it would open.
 
@@ -363,8 +364,10 @@ of their clock. Hold a reset low for at least 4 edges of its clock.
   answered is lost.
 * Every register returns to its reset value, so every user is disabled.
 * Work already started in the core finishes with the parameters and carrier
-  captured at its occasion's port-0 sop. Occasions that are open go on; no
-  new occasion opens while every user is disabled.
+  captured at its occasion's port-0 sop. No new occasion opens while every
+  user is disabled. The carrier filter uses the present ``CTRL.carrier``,
+  which is now 0, so an open occasion of another carrier gets no more runs
+  and is discarded at its user's next port-0 sop.
 
 Because both chains pass through every copy, drive ``core_rst_n`` of the
 eight copies in a row from one source, so that they enter and leave reset
