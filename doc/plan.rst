@@ -387,16 +387,18 @@ Floorplan
    west                     south: AXI, clocks, resets, scan             east
 
 The outline is sized from the first synthesis. Utilization counts standard
-cells with taps and macros over the core area, as sign-off counts it. With
-about 7,000 um2 of cells after scan and 6,086 um2 of macros
-(4 x 16.72 x 84.00 + 2 x 8.36 x 28.00), 54% needs about 24,000 um2 of core,
-about 220 x 110 um. The four channel-buffer SRAMs stand as two back-to-back
-pairs flush with the north edge, pins facing outward: S0 faces the
-estimator, S1 and S2 the Gram channel, S3 the engines. The two register
-files sit near the east edge with their pins toward the scorer. Keep-outs
-are 6 um on pin sides, for hold buffers, and 2 um elsewhere. The SRAM
-keep-outs take about 3,400 um2, which leaves the standard cells near 49% of
-their area at the start.
+cells with taps and macros over the core area, as sign-off counts it. The
+first synthesis gave about 16,200 um2 of cells with scan flops and taps, and
+the macros take 6,086 um2 (4 x 16.72 x 84.00 + 2 x 8.36 x 28.00), so 54%
+needs about 40,800 um2 of core. At 2:1 that is a core of 285.39 x 143.10 um
+in a die of 287.55 x 145.26 um, with four rows of margin on every side. The
+four channel-buffer SRAMs stand as two back-to-back pairs flush with the
+north edge, pins facing outward: S0 faces the estimator, S1 and S2 the Gram
+channel, S3 the engines. The columns between them are shared out by the
+register count of the units that sit there. The two register files sit at
+the north-east corner with their pins toward the scorer. Keep-outs are 6 um
+on pin sides, for hold buffers, and 2 um elsewhere. The SRAMs leave 57 um
+of height below them for the south band, where the engines reach in.
 
 West and east pins are on M4 and M6, each east pin at its west partner's y
 offset, and south pins on M5 and M7. Signals route on M1 to M7. The chains
@@ -412,9 +414,11 @@ every sink, the SRAM clock pins included. The SRAM clock pins hang on the
 register tree. ``axi_clk`` is balanced to the insertion delay of
 ``core_clk``.
 
-The supply uses the M1 and M2 rails, VDD and VSS straps on M8 and M9 at a
-pitch of 30 um or less over every channel and SRAM column, and multi-cut
-stacked vias between them. At a 50 um pitch the rails drop about 1.5% and
+The supply uses the M1 and M2 rails, VDD and VSS straps on M9 at a pitch of
+12.96 um for each net over the whole core, M8 straps over the SRAMs and
+register files, and multi-cut stacked vias between them. M8 runs parallel
+to the rails, so over the cell rows an M8 strap would cut the other net's
+rails off from M9; there the rails are reached from M9 by stacked vias. At a 50 um pitch the rails drop about 1.5% and
 a single-cut stack adds 0.7%, so the 30 um pitch and the multi-cut stacks
 keep the block's own drop well inside 3%. The block's supply pins are its M9
 straps, and the SoC grid's drop adds to the block's own.
@@ -425,7 +429,12 @@ Sizing
 ``N_ENG`` (package ``tpmi_pkg``, 1 to 3) is 2 for the first synthesis. The
 figure compared with the planned 50,000 cells is the placed count after
 scan, clock tree and repair, and the value of ``N_ENG`` nearest to it that
-still meets the cycle limits is kept.
+still meets the cycle limits is kept. The first synthesis gave 88,675 cells
+and the first placement 92,100. One engine needs 372 cycles for a
+62-candidate group, above the limit of 320, so ``N_ENG`` stays at 2, and the
+planned size is corrected to about 92,000 placed cells instead of the
+logic. Each engine keeps about 14 candidates in flight and takes about
+23,500 cells, twice the first estimate.
 
 Unit interfaces
 ---------------
