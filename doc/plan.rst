@@ -316,7 +316,9 @@ and 5,120 a user, and the workload run measures:
 
 The cycle budget holds with margin: 16 groups of about 200 cycles are
 3,200 cycles, and the scan of 62 entries, the report queue and the east
-stage add about 70.
+stage add about 70. The design is built to that estimate, so the workload
+run also holds ``user_cycles`` to at most 3,400 with two engines, which shows
+a loss of pace in the pipeline long before the statement's limit would.
 
 Clocks, resets and modes
 ------------------------

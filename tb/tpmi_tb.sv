@@ -775,6 +775,12 @@ module tpmi_tb;
     read_count = read_count + 1;
   endfunction
 
+  // print a figure and hold it to its limit, if it has one
+  function automatic void check_figure(string name, longint value, longint limit);
+    $display("FIGURE %s %0d", name, value);
+    if (limit > 0 && value > limit) fail($sformatf("%s of %0d cycles is over its limit of %0d", name, value, limit));
+  endfunction
+
   function automatic longint largest_interval(int first, int count);
     longint largest;
     largest = 0;
@@ -876,12 +882,14 @@ module tpmi_tb;
         end
         OP_FIGURE: begin
           case (int'(command[3:0]))
-            FIGURE_GROUP_CYCLES: $display("FIGURE group_cycles %0d", largest_interval(int'(command[23:8]), int'(command[39:24])));
-            FIGURE_USER_CYCLES: $display("FIGURE user_cycles %0d", largest_interval(int'(command[23:8]), int'(command[39:24])));
+            FIGURE_GROUP_CYCLES: check_figure("group_cycles", largest_interval(int'(command[23:8]), int'(command[39:24])),
+                                              longint'(command[59:40]));
+            FIGURE_USER_CYCLES: check_figure("user_cycles", largest_interval(int'(command[23:8]), int'(command[39:24])),
+                                             longint'(command[59:40]));
             FIGURE_LATENCY: begin
               count = longint'(command[23:8]);
               if (mark_edge < 0 || count >= local_received) fail("latency figure without its report");
-              else $display("FIGURE report_latency_cycles %0d", local_edge[count] - mark_edge);
+              else check_figure("report_latency_cycles", local_edge[count] - mark_edge, longint'(command[59:40]));
             end
             FIGURE_LOAD_START: $display("FIGURE load_start_ns %0d", longint'($realtime));
             FIGURE_LOAD_END: $display("FIGURE load_end_ns %0d", longint'($realtime));

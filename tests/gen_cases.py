@@ -13,7 +13,12 @@ sys.path.insert(0, str(ROOT / "model"))
 
 try:
     from tpmi.block import Block, unpack_report
-    from tpmi.codebook import CANDIDATES, subset
+    from tpmi.codebook import CANDIDATES, scale_code, subset
+    from tpmi.engine import candidate_score
+    from tpmi.est import estimate_run
+    from tpmi.fixed import to_signed
+    from tpmi.gram import gram, unpack_word
+    from tpmi.proj import project
 except ImportError as error:
     print(f"gen_cases: cannot import the reference model from model/: {error}", file=sys.stderr)
     sys.exit(1)
@@ -89,6 +94,12 @@ def mode_reg(user):
 CYCLES_PER_GROUP = 1000
 FAR = float("inf")
 
+# Throughput limits of the plan. A 16-group user is held near the plan's estimate of 16 x 200 + 70 cycles
+# instead, so that a loss of a few cycles a group shows up long before the limit is reached.
+GROUP_CYCLES_LIMIT = 320
+USER_CYCLES_LIMIT = 3400
+LATENCY_LIMIT = 5120
+
 
 def is_prime(value):
     if value < 2:
@@ -161,7 +172,12 @@ def to_re32(values):
 def received(h, shape, noise_var, rng):
     references = np.array([port_reference(shape.length, shape.q, shape.n_zc, shape.n_cs, shape.comb4, p)
                            for p in range(4)])
-    y = h @ references
+    # a list holds one channel for each group
+    if isinstance(h, list):
+        y = np.hstack([h[g] @ references[:, g * shape.res_per_group:(g + 1) * shape.res_per_group]
+                       for g in range(shape.groups)])
+    else:
+        y = h @ references
     if noise_var > 0:
         scale = math.sqrt(noise_var / 2)
         y = y + scale * (rng.standard_normal(y.shape) + 1j * rng.standard_normal(y.shape))
@@ -226,8 +242,8 @@ class Case:
     def setting(self, item, value):
         self.emit(OP_SET << 60 | item << 56 | value)
 
-    def figure(self, figure, first=0, count=0):
-        self.emit(OP_FIGURE << 60 | count << 24 | first << 8 | figure)
+    def figure(self, figure, first=0, count=0, limit=0):
+        self.emit(OP_FIGURE << 60 | limit << 40 | count << 24 | first << 8 | figure)
 
     def _feeding(self, index):
         if self.reset_e is None:
@@ -541,7 +557,7 @@ def workload(folder):
     for user in case.rng.permutation(16):
         send(case, int(user), plans[int(user)])
     case.wait_reports()
-    case.figure(FIGURE_GROUP_CYCLES, 0, 16)
+    case.figure(FIGURE_GROUP_CYCLES, 0, 16, limit=GROUP_CYCLES_LIMIT)
     case.counters()
 
     case.say("3 users of 16 groups back to back")
@@ -552,7 +568,7 @@ def workload(folder):
     for user in long_users:
         send(case, user, plans[user])
     case.wait_reports()
-    case.figure(FIGURE_USER_CYCLES, 16, 3)
+    case.figure(FIGURE_USER_CYCLES, 16, 3, limit=USER_CYCLES_LIMIT)
 
     case.say("one 16-group user with the block idle")
     plans[7] = prepare_user(case, 7, full_shape(case.rng, 16, 8, coherence=3), 20.0)
@@ -560,7 +576,7 @@ def workload(folder):
     case.idle(200)
     send(case, 7, plans[7], mark=True)
     case.wait_reports()
-    case.figure(FIGURE_LATENCY, 19)
+    case.figure(FIGURE_LATENCY, 19, limit=LATENCY_LIMIT)
     case.figure(FIGURE_LOAD_END)
     case.counters()
 
@@ -653,6 +669,23 @@ def reset_core(folder):
     send(case, 3, plans[3])
     send(case, 4, plans[4], others=0.2)
     send(case, 5, plans[5], gap=3)
+    case.wait_reports(drain=True)
+    case.counters()
+
+    # ports 2 and 3 of the interrupted occasion must not open an occasion
+    # that the next occasion's ports 0 and 1 would complete
+    case.say("core reset released between the runs of one SRS occasion")
+    first, _, _ = case.channel_runs(2, h=plans[2][0], noise_var=plans[2][1])
+    case.run(2, 0, first[0])
+    case.run(2, 1, first[1])
+    case.core_reset_low()
+    case.idle(6)
+    case.core_reset_high()
+    case.idle(4)
+    case.run(2, 2, first[2])
+    case.run(2, 3, first[3])
+    case.dropped(runs=2)
+    send(case, 2, plans[2])
     case.wait_reports(drain=True)
     case.counters()
     case.finish()
@@ -1193,6 +1226,21 @@ def limits(folder):
         fields = chosen[user]
         case.say(f"user {user}: rank {fields['rank_m1'] + 1} tpmi {fields['tpmi']} score {fields['score']}")
     case.counters()
+
+    case.say("one group of one RE, below the legal range")
+    # The run is complete at its first RE and has no block, so it gives a zero channel. Keep the runs apart,
+    # because a group ends at every RE.
+    case.configure(12, Shape(1, 1, False, 0, 1, 11, 100, 2))
+    case.enable(0x1000)
+    case.settle()
+    for port in range(4):
+        case.run(12, port, [int(rng.integers(0, 1 << 32))])
+        case.idle(16)
+    case.complete(12, None, 0.0)
+    words = case.wait_reports()
+    if unpack_report(words[0])["score"] != 0:
+        raise RuntimeError("limits: a run of one RE must give score 0")
+    case.counters()
     case.finish()
     case.files(folder)
 
@@ -1237,6 +1285,33 @@ def low_rank(rng, rank, rms):
     left = rng.standard_normal((4, rank)) + 1j * rng.standard_normal((4, rank))
     right = rng.standard_normal((rank, 4)) + 1j * rng.standard_normal((rank, 4))
     return rms * left @ right / (2 * math.sqrt(rank))
+
+
+# Real channels, rows by receive port and columns by UE port. The first of each pair favours candidate 51 (52), whose
+# first column is UE port 0 plus (minus) port 2. In the second, UE port 1 nearly repeats that column, so the Schur
+# complement left for its second layer is a few LSBs while port 3 still couples to it, and the real part of the
+# step-2 factor saturates.
+SATURATING_CHANNELS = {
+    51: ([[-1354, 1109, -1354, 904], [-1469, -1097, -1469, -757], [-52, 962, -52, -1562], [74, -802, 74, 412]],
+         [[-450, -1150, -450, 1006], [-1436, -3142, -1436, -9411], [-7381, -15519, -7381, -2021],
+          [-4822, -9711, -4822, 5803]]),
+    52: ([[-1426, -1345, 1426, -392], [432, -323, -432, -658], [-1276, 1437, 1276, -336], [387, 142, -387, -1817]],
+         [[-5209, -10907, 5209, -7692], [-2787, -5802, 2787, 1834], [4942, 10119, -4942, -5853],
+          [-1412, -2908, 1412, 4268]]),
+}
+
+
+def last_group_pivots(shape, runs, index):
+    # pivots of one candidate in the last group, as the model finds them
+    words = []
+    for port_res in runs:
+        res = [(to_signed(value, 16), to_signed(value >> 16, 16)) for value in port_res]
+        words.append(estimate_run(res, shape.q, shape.n_zc, shape.recip, shape.n_cs, shape.comb4, shape.groups,
+                                  shape.res_per_group)[-1])
+    diag, off = gram(unpack_word(words))
+    _, rank, _, s, v = CANDIDATES[index]
+    adiag, aoff = project(diag, off, v)
+    return candidate_score(rank, adiag, aoff, scale_code(s), shape.noise)[1]
 
 
 def arith(folder):
@@ -1308,6 +1383,26 @@ def arith(folder):
     case.settle()
     for user in (3, 4, 5):
         send(case, user, plans[user])
+    case.wait_reports()
+    case.counters()
+
+    case.say("saturated step-2 factors of both signs in candidates 51 and 52")
+    # A factor with the wrong sign turns the third pivot from the noise floor to full scale, and the candidate
+    # then overtakes the winner. Candidate 51 goes to engine 1 and 52 to engine 0.
+    shape = Shape(16, 16, False, 0, zc_root(3, 251), 251, 1, 2)
+    setups = [(51, 1), (51, -1), (52, 1), (52, -1)]
+    for user in range(len(setups)):
+        case.configure(user, shape)
+    case.enable(0x000F)
+    case.settle()
+    for user, (index, sign) in enumerate(setups):
+        steady, last = (np.array(matrix, dtype=complex) for matrix in SATURATING_CHANNELS[index])
+        last[:, 3] *= sign
+        runs = received([steady] * 15 + [last], shape, 0.0, None)
+        pivots = last_group_pivots(shape, runs, index)
+        if pivots[1:] != [1, 1]:
+            raise RuntimeError(f"arith: candidate {index} keeps pivots {pivots} in the last group, not the floor")
+        case.occasion(user, runs=runs, h=None, noise_var=0.0)
     case.wait_reports()
     case.counters()
     case.finish()
