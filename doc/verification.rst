@@ -1,0 +1,98 @@
+Verification
+============
+
+Faience-TPMI is verified against its bit-exact reference model in
+``model/``, which was written from the plan and the interface page. The RTL
+is checked at three levels: unit tests of each unit, the top-level
+testbench, and sign-off's coverage and mutant checks on that testbench.
+
+Tests
+-----
+
+``make test`` runs all of them and ends with a count of passed and failed
+suites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Suite
+     - Content
+   * - ``model/tests``
+     - Known answers for the reciprocal, log table, engine, codebook, Gram
+       and projection, estimator and block rules, and an end-to-end SRS
+       case against a floating-point channel (39 tests)
+   * - ``tests/unit/eng``
+     - Engine results bit-exact at the 6-cycle rate and with gaps, fixed
+       latency, order, noise 0, rank-deficient and full-scale inputs, and
+       resets with candidates in flight
+   * - ``tests/unit/est``
+     - Channel-buffer words, occasion pulses and drop counts on both combs,
+       several cyclic shifts, 51 and 102 REs per group, interleaved runs and
+       malformed runs
+   * - ``tests/unit/sched``
+     - Read order, bank alternation, reads waiting behind writes,
+       back-pressure and every Gram matrix bit-exact
+   * - ``tests/unit/proj``
+     - Every candidate of every subset projected bit-exact, engine
+       selection, group sums, the read-modify-write interlock, ties and
+       report words
+   * - ``tests/unit/top``
+     - Chain latencies, report priority and back-pressure, registers,
+       counters, and each reset alone counted in edges
+   * - ``tests/unit/floorplan``
+     - The floorplan check on a good and a broken placed design
+   * - ``tests/run_bench.sh``
+     - The ten runs of the top-level testbench (``tb/README.rst``)
+
+Coverage and mutants
+--------------------
+
+Sign-off's coverage check passes at 99.16% of lines and 98.57% of branches
+over all runs of the testbench. Its mutant check catches 27 of the 30
+mutants drawn over all modules and 20 of the 20 drawn in control logic. The
+three survivors change no output, for the reasons below. Each reason was
+shown by a bounded proof (sby with abc pdr) on a scratch copy of the unit
+with the mutant, with a cover run to show that the property was not
+vacuous. The proof files are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Mutant
+     - Why no output changes
+   * - ``tpmi_eng_schur`` line 43, bit 30 of a product's complement stuck
+       at 1, in engine 1
+     - Engine 1 never takes a rank-4 candidate, because a rank-4 candidate
+       needs 10 entry cycles and both engines are ready by then, so the
+       lower index takes it. For ranks 1 to 3 the product on that lane is 0
+       and bit 30 of its complement is already 1. The first step was
+       proved; the second is argued from the code, because the proof with
+       the data path did not finish.
+   * - ``tpmi_est_average`` line 213, lane-7 compare inverted
+     - The write address it loads early is read only with a write valid,
+       and every lane-7 round follows a round on another lane with the same
+       group information, so the value read is the same.
+   * - ``tpmi_rf_64x64`` line 69, ``read_pending`` stuck at 0 in bank 1
+     - Whenever bank 1 has a read pending, another term already holds the
+       scorer's clock gate open, so no clock edge changes.
+
+Known weaknesses
+----------------
+
+* Reports carry only the winning candidate, so an error in a losing
+  candidate's score shows only where a test channel is built to move the
+  winner. The engine unit test checks every score.
+* The testbench has no cycle reference beyond the throughput limits of the
+  workload run, so a loss of pace smaller than about 120 cycles a user is
+  not seen.
+* The saturation scenario of the ``arith`` run depends on the candidate
+  issue order and on two engines.
+* RTL assertions in ``tpmi_eng`` and ``tpmi_est_average`` fire before reset
+  acts when flops start at random values. Sign-off's gate-level runs use
+  netlists without assertions, and the RTL runs start from zeros.
+* The channel estimates are checked bit-exact, and against a
+  floating-point channel only in the model's end-to-end test. The
+  9-fraction-bit elimination factor costs up to about 0.3 bit on badly
+  conditioned rank-3 and rank-4 candidates at high SINR.
