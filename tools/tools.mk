@@ -8,6 +8,12 @@ SYNTH_CMD = $(SYNTH) tools/synth.tcl
 PNR = laypnr
 PNR_CMD = $(PNR) -no_init -no_splash -threads $(NUM_CORES) -exit
 
+# Options of the router's own that the layout stages pass through: a skew
+# limit (ps) and a leaf slew aim for the clock trees, and hold repair that
+# pads only the ends that miss
+export CTS_ARGS = -max_skew 40 -max_slew 60
+export HOLD_REPAIR_ARGS = -hold_missed_only
+
 # Simulation
 SIM = poppy
 
