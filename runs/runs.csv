@@ -1,3 +1,7 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 001_first_synthesis,2026-12-20,ca201f3,synthesis,-0.137,-5.03,,,,19851,88675,ideal clocks and fan-out wires before repair; the synthesis layout estimate meets 1.0 ns with 1 ps to spare; area includes the six macros
 002_first_placement,2026-12-20,ca201f3,global placement,0.030,0.000,-0.009,,,15859,92100,SS with ideal clocks and placement parasitics; 4974 taps not counted; utilization 54.5%; hold not yet repaired
+003_clock_tree,2026-12-20,3ba8ad5,clock tree,0.034,0.000,0.000,,,16485,97708,SS and FF on placement wires; core_clk insertion 324.9 ps and skew 36.0 ps at SS over every register and macro pin; six macro clocks within 4 ps of the registers' mean; 3479 hold buffers
+004_hold_buffers,2026-12-20,3ba8ad5,ECO,0.022,0.000,0.002,0,0,16536,98913,router's own extraction; hold repair moved from global route to the ECO on extracted wires (100090 cells before); global route 112 tracks over the derated capacity with free tracks left
+005_signoff_slack,2026-12-20,3ba8ad5,sign-off slack,0.0335,0.000,-0.0011,0,0,16536,98913,sign-off slack electrical and clocks groups; 11 hold misses at FF on scan inputs and 19 ports without a buffer; clocks passed
+006_signoff_full,2026-12-20,98725f9,sign-off,0.0355,0.000,0.0010,0,2491,16519,98455,whole sign-off run: timing clocks routing lvs and power pass; fails structure (4 constant outputs and 4 unread inputs not allowed) drc M7.W.2 on the grid's via stacks (87 of 435 windows) ir VSS 3.29% and record; clock skew 36.4 ps

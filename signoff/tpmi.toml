@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth/tpmi.v"
-def = "build/flow/4_place.def"
+def = "build/flow/8_final.def"
+gds = "build/flow/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,3 +31,13 @@ reason = "the scan flops are swapped in after the floorplan and stitched after g
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI response is OKAY, as the register map states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers sit at word addresses, so the byte offset is ignored"
