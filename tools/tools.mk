@@ -60,3 +60,6 @@ equiv: $(BUILD)/4_place.odb
 	@echo "equiv: proving the placed netlist equal to the RTL"
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
 	@echo "equiv: passed"
+
+# Four-state simulation of the reset check
+SIM_CMD = $(SIM) sim --seed 1
