@@ -72,6 +72,8 @@ test:
 	  echo "test: $$script"; \
 	  if bash $$script; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
+	echo "test: tests/scripts/run.sh"; \
+	if bash tests/scripts/run.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	if [ -e tests/run_bench.sh ]; then \
 	  echo "test: tests/run_bench.sh"; \
 	  if bash tests/run_bench.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
@@ -82,3 +84,146 @@ test:
 # Print a variable
 print-%:
 	@echo $($*)
+
+# Clock trees, then timing repair at SS and FF
+cts: $(BUILD)/5_cts.odb
+
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl flow/common.tcl $(FUNC_SDC)
+	BUILD_DIR=$(BUILD) $(PNR_CMD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log
+
+# Global route with setup repair, then detailed route
+route: $(BUILD)/7_route.odb
+
+$(BUILD)/7_route.odb: $(BUILD)/5_cts.odb flow/route.tcl flow/corners.tcl flow/common.tcl $(FUNC_SDC)
+	BUILD_DIR=$(BUILD) $(PNR_CMD) flow/route.tcl 2>&1 | tee $(BUILD)/7_route.log
+
+# ECO on the routed layout for the misses left on the wires as sign-off
+# extracts them
+EXTRACT = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl
+eco: $(BUILD)/7_eco.odb
+
+$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/common.tcl $(FUNC_SDC)
+	EXTRACT_DEF=$(BUILD)/7_route.def EXTRACT_SPEF=$(BUILD)/7_route.spef $(EXTRACT) 2>&1 | tee $(BUILD)/7_route_extract.log
+	BUILD_DIR=$(BUILD) $(PNR_CMD) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco.log
+
+# Fill, final checks, the layout for sign-off and its parasitics
+finish: $(BUILD)/8_final.odb
+
+$(BUILD)/8_final.odb: $(BUILD)/7_eco.odb flow/finish.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC)
+	BUILD_DIR=$(BUILD) $(PNR_CMD) flow/finish.tcl 2>&1 | tee $(BUILD)/8_final.log
+	EXTRACT_DEF=$(BUILD)/8_final.def EXTRACT_SPEF=$(BUILD)/8_final.spef $(EXTRACT) 2>&1 | tee $(BUILD)/8_final_extract.log
+
+# GDS of the final layout, merged with the cells' own layouts. The SRAM and
+# register file views have no layout and stay black boxes.
+PYTHON_EXE ?= python3
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+gds: $(BUILD)/8_final.gds
+
+$(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/8_final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--gds $(gds)) --allow-empty 'fake(ram|regfile)_.*' -o $@ 2>&1 | tee $(BUILD)/8_final_gds.log
+
+# Hand-off views: GDS, LEF abstract, Liberty, SPEF and timing at each
+# corner, netlist and constraints. Each corner is timed in a session of its
+# own.
+VIEW_CORNERS = ss tt ff
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/tpmi_$(corner).lib) $(BUILD)/views/tpmi.gds
+
+$(BUILD)/views/tpmi_%.lib: $(BUILD)/8_final.odb flow/views.tcl flow/corners.tcl flow/common.tcl $(FUNC_SDC)
+	@mkdir -p $(@D)
+	BUILD_DIR=$(BUILD) CORNER=$* $(PNR_CMD) flow/views.tcl 2>&1 | tee $(BUILD)/views/tpmi_$*.log
+
+$(BUILD)/views/tpmi.gds: $(BUILD)/8_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Layout picture of the routed design for the README
+routed-picture: runs/tpmi_routed.png
+
+runs/tpmi_routed.png: $(BUILD)/8_final.odb flow/routed_picture.tcl
+	PICTURE_DEF=$(BUILD)/8_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/routed_picture.tcl 2>&1 | tail -3
+
+# Sign-off of the final layout, one whole run at a time, then the own
+# checks of what sign-off does not measure
+signoff: $(BUILD)/8_final.gds views
+	@status=0; \
+	signoff run signoff/tpmi.toml --out build/signoff/tpmi || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+.PHONY: cts route eco finish gds views routed-picture signoff
+
+# Own checks
+# Each one reads the stage named by CHECK_STAGE and ends with a verdict line.
+# The four-state check takes its simulator's command line from SIM_CMD.
+CHECK_STAGE ?= 8_final
+CHECK_DEF = $(BUILD)/$(CHECK_STAGE).def
+CHECK_SPEF ?= $(BUILD)/$(CHECK_STAGE).spef
+CHECK_DIR ?= build/checks
+CHECK_THREADS ?= 4
+CHECK_LEFS = $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
+CHECK_CELLS = $(foreach lib,$(filter-out $(MACRO_LIBS),$(SLOW_LIB_FILES)),--liberty $(lib))
+CHECK_MODELS = --model tb/cells/icg_model.sv --model tb/cells/fakeram_256x128.sv --model views/fakeregfile_64x64.v
+TT_LIB_FILES = $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
+SPEF_SS ?= $(CHECK_SPEF)
+SPEF_TT ?= $(CHECK_SPEF)
+SPEF_FF ?= $(CHECK_SPEF)
+OWN_CHECKS = check-scan check-xreset check-slvt check-clocks check-idle-power check-liberty
+
+.PHONY: own-checks $(OWN_CHECKS) test-scripts
+
+own-checks:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check 2>&1 | tee $(CHECK_DIR)/$$check.log || status=1; \
+	done; \
+	echo "own-checks: verdicts"; \
+	grep -h -E '^check-[a-z-]+: (PASS|FAIL)' $(foreach check,$(OWN_CHECKS),$(CHECK_DIR)/$(check).log); \
+	exit $$status
+
+# Scan shift through every chain
+check-scan:
+	@python3 scripts/scan_flush.py --def $(CHECK_DEF) --chains $(BUILD)/scan_chains.txt $(CHECK_LEFS) $(CHECK_CELLS) \
+	  $(CHECK_MODELS) --work $(CHECK_DIR)/scan --threads $(CHECK_THREADS)
+
+# Control outputs after reset, in four states, on the RTL and on the netlist
+check-xreset:
+	@if [ -z "$(SIM_CMD)" ]; then echo "check-xreset: FAIL SIM_CMD names no four-state simulator"; exit 1; fi
+	@status=0; \
+	python3 scripts/x_check.py --simulator "$(SIM_CMD)" --label RTL --files $(RTL_FILES) $(CHECK_MODELS) \
+	  --work $(CHECK_DIR)/xreset_rtl || status=1; \
+	python3 scripts/x_check.py --simulator "$(SIM_CMD)" --label "$(CHECK_STAGE) netlist" --def $(CHECK_DEF) \
+	  $(CHECK_LEFS) $(CHECK_CELLS) $(CHECK_MODELS) --work $(CHECK_DIR)/xreset_netlist || status=1; \
+	exit $$status
+
+# SLVT share of the standard cells
+check-slvt:
+	@python3 scripts/slvt_share.py $(CHECK_DEF)
+
+# Insertion and skew of core_clk at SS, TT and FF
+check-clocks:
+	@DESIGN=$(CHECK_DEF) LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" SDC_FILE=$(FUNC_SDC) \
+	  WORK_DIR=$(CHECK_DIR)/clocks LIBS_SS="$(SLOW_LIB_FILES)" LIBS_TT="$(TT_LIB_FILES)" LIBS_FF="$(FAST_LIB_FILES)" \
+	  SPEF_SS=$(SPEF_SS) SPEF_TT=$(SPEF_TT) SPEF_FF=$(SPEF_FF) tclsh scripts/clock_tree.tcl
+
+# Idle against full-load standard-cell power, from the workload run on the netlist
+check-idle-power:
+	@python3 scripts/idle_power.py --def $(CHECK_DEF) $(CHECK_LEFS) $(CHECK_CELLS) $(CHECK_MODELS) \
+	  --bench tb/tpmi_tb.sv --power-liberty $(TT_LIB_FILES) --spef $(SPEF_TT) --sdc $(FUNC_SDC) \
+	  --work $(CHECK_DIR)/power --threads $(CHECK_THREADS)
+
+# Liberty views against flat timing of the netlist and parasitics handed off
+# with them
+CHECK_VIEWS = $(BUILD)/views
+check-liberty:
+	@python3 scripts/liberty_compare.py --netlist $(CHECK_VIEWS)/tpmi.v --sdc $(CHECK_VIEWS)/tpmi_views.sdc \
+	  $(foreach corner,ss tt ff,--view $(corner)=$(CHECK_VIEWS)/tpmi_$(corner).lib --spef $(corner)=$(CHECK_VIEWS)/tpmi_$(corner).spef) \
+	  --libs ss="$(SLOW_LIB_FILES)" --libs tt="$(TT_LIB_FILES)" --libs ff="$(FAST_LIB_FILES)" \
+	  --work $(CHECK_DIR)/liberty --threads $(CHECK_THREADS)
+
+# Tests of the check scripts
+test-scripts:
+	bash tests/scripts/run.sh

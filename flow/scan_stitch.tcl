@@ -115,10 +115,20 @@ foreach flops $chains {
       $output connect $previous
     }
   }
+  # Gate the chain's end with scan_en, so that scan_out is 0 in functional
+  # mode as in the RTL; the last flop of a chain may hold data with no reset.
   set port [$block findBTerm "scan_out\[$index\]"]
   set tied [$port getNet]
   $port disconnect
-  $port connect $previous
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$index"]
+  set last [lindex $flops end]
+  $gate setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  set gated [odb::dbNet_create $block "scan_out_gated\[$index\]"]
+  [$gate findITerm Y] connect $gated
+  $port connect $gated
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
     set tie [[lindex [$tied getITerms] 0] getInst]
     odb::dbInst_destroy $tie

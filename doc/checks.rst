@@ -1,0 +1,290 @@
+Own checks
+==========
+
+The sign-off command judges timing, power, the grid, the decks and the
+bench, but several targets of the block are outside its reach. Six short
+scripts in ``scripts/`` measure them on the layout and the RTL. Each one
+prints its progress and ends with one verdict line of the form
+``check-NAME: PASS figure`` or ``check-NAME: FAIL figure``, and exits 1 on a
+failure. A check that cannot run, because an input is missing, a tool
+crashes or a report cannot be read, fails with the reason in place of the
+figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 40 16
+
+   * - Target
+     - Script
+     - Measures
+     - Limit
+   * - ``check-scan``
+     - ``scan_flush.py``
+     - Shift through every scan chain of the layout netlist
+     - Each chain exactly its length
+   * - ``check-xreset``
+     - ``x_check.py``
+     - Unknown control outputs after each reset, in four states
+     - No unknown sample
+   * - ``check-slvt``
+     - ``slvt_share.py``
+     - SLVT cells among the standard cells
+     - 32%
+   * - ``check-clocks``
+     - ``clock_tree.tcl``
+     - Insertion delay and skew of ``core_clk`` at SS, TT and FF
+     - 350 ps, 80 ps
+   * - ``check-idle-power``
+     - ``idle_power.py``
+     - Standard-cell power of the idle window against the load window
+     - 15%
+   * - ``check-liberty``
+     - ``liberty_compare.py``
+     - Boundary arcs of the SS, TT and FF views against flat timing
+     - 3%, or 1 ps
+
+Running the checks
+------------------
+
+Run all six with ``make own-checks``, which prints every verdict again at
+the end, or run one target at a time. The checks read the final layout by
+default, and ``check-liberty`` reads the views with the netlist and SPEF
+written beside them in ``build/flow/views``. Point the others at another
+stage, or at sign-off's parasitics, with the variables below.
+
+.. code-block:: sh
+
+   make own-checks
+   make check-slvt CHECK_STAGE=4_place
+   make check-clocks SPEF_SS=build/signoff/tpmi/parasitics/SS.spef
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``CHECK_STAGE``
+     - ``8_final``
+     - Layout stage whose DEF the checks read from ``build/flow``
+   * - ``CHECK_SPEF``
+     - ``build/flow/$(CHECK_STAGE).spef``
+     - Parasitics for every corner, unless ``SPEF_SS``, ``SPEF_TT`` or
+       ``SPEF_FF`` names one corner's own
+   * - ``CHECK_DIR``
+     - ``build/checks``
+     - Netlists, simulations and logs of the checks
+   * - ``CHECK_THREADS``
+     - 4
+     - Compile jobs and parallel runs
+   * - ``SIM_CMD``
+     - set in ``tools/tools.mk``
+     - Command line of the four-state simulator
+
+The gate-level simulations write the netlist of the DEF with OpenROAD
+(``scripts/def_netlist.tcl``) and build a model of each standard cell from
+its Liberty function with Yosys. Liberty gives the clock gate no function,
+so every clock gate master takes ``tb/cells/icg_model.sv``, and the macros
+take ``tb/cells/fakeram_256x128.sv`` and ``views/fakeregfile_64x64.v``.
+Verilator builds of the whole netlist take 8 to 25 minutes.
+
+Scan flush
+----------
+
+``check-scan`` shifts a random pattern through all eight chains at once,
+with ``scan_en`` high and both clocks in phase at the 5 ns shift period. The
+chain list ``build/flow/scan_chains.txt`` gives each chain's length. Every
+SDFH flop has only an inverted output, so a chain of odd length gives the
+pattern back inverted. For each chain the script searches every shift
+count up to the longest chain plus 64 and reports the counts at which
+``scan_out`` repeats the pattern over a window of 512 bits. A chain passes
+only when the one count found equals its length, with the polarity that
+its length implies.
+
+The flush proves the order and polarity of the chains, not that capture
+works. It runs in Verilator, two-state, so a flop that starts unknown is
+not seen as such.
+
+Control outputs after reset
+---------------------------
+
+``check-xreset`` runs the bench ``scripts/x_reset_tb.sv`` in the four-state
+simulator, once on the RTL and once on the layout netlist. Every register
+starts unknown. The bench drives every data input unknown whenever its
+valid is low, and drives the control inputs unknown while a reset is held,
+in the cycles that the interface page leaves free. It applies three resets
+in turn: both resets from power-up, ``core_rst_n`` alone and ``axi_rst_n``
+alone, with an AXI write and read after the first and the last. On every
+falling edge of ``core_clk`` after the first reset has acted, it counts
+the unknown values on the control outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Control outputs
+     - Watched from
+   * - ``srs_out_valid``, ``rpt_out_valid``, ``rpt_in_ready``
+     - 8 cycles after both resets are released, through the end
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+       ``s_axi_arready``, ``s_axi_rvalid``
+     - The same
+   * - ``scan_out[7:0]``
+     - The same, with ``scan_en`` low
+
+The check passes with no unknown sample. It does not drive a valid input
+with unknown data, because the interface gives such a word a meaning, and
+it does not look at data outputs.
+
+SLVT share
+----------
+
+``check-slvt`` counts the standard cells of a DEF or a Verilog netlist by
+threshold flavour, from the suffix of each master (``_SL`` for SLVT). Taps,
+fillers and decaps are left out, and so are the SRAMs and register files.
+
+Clock insertion and skew
+------------------------
+
+``check-clocks`` runs ``clock_tree.tcl`` under ``tclsh``, which starts one
+OpenROAD session for each corner, so that no corner's libraries reach
+another's arrivals. Each session reads the DEF, the corner's Liberty, the
+functional constraints and the SPEF, and propagates the clocks. It stops
+when a driver of a loaded net has no parasitics. The sinks are the clock
+pins of every register on ``core_clk`` and the clock pins of the four SRAMs
+and both register files (``clk``, ``rclk`` and ``wclk``). Clock gates are
+part of the tree and not sinks.
+
+The script takes the rising arrival at each sink at nominal delay, since
+the derates of the constraints model variation along a path and are not
+skew of the built tree. Insertion is the latest arrival, and skew is the
+latest less the earliest, over all sinks at one corner. The verdict gives
+the worst of the three corners. ``axi_clk`` is not judged here.
+
+Idle power
+----------
+
+``check-idle-power`` runs the bench's ``workload`` run on the layout
+netlist in Verilator and prices its activity with OpenSTA at TT, with the
+final SPEF. The run prints the bounds of two windows, full load
+(``load_start_ns`` to ``load_end_ns``) and idle (``idle_start_ns`` to
+``idle_end_ns``), in which the clocks run with no SRS and no scoring. The
+script first runs the whole workload on the netlist, which must pass the
+bench's own checks, and reads the window bounds. It then runs it once for
+each bound, dumping SAIF from time 0 up to that bound, and takes each
+window's activity as the difference of the two dumps at its ends. Power is
+``report_power`` less the macros and pads. The check passes when the idle
+window draws at most 15% of the load window.
+
+A wrapper around the bench drives ``core_clk`` for the run, because the
+trace misses the falling edges of the bench's own clock process. The
+script stops when ``core_clk`` does not toggle twice a period in a window,
+or when fewer than 95% of the pins take their activity from the SAIF.
+Macro power is left out, and so is every part of the run outside the two
+windows.
+
+Liberty against flat timing
+---------------------------
+
+``check-liberty`` times the netlist and SPEF handed off with the views
+(``build/flow/views/tpmi.v`` and ``tpmi_CORNER.spef``) flat, and a top that
+holds only the view's cell, in OpenSTA sessions of their own for each
+corner. Both take the derates of ``tpmi_views.sdc``, as a top reads the
+view under its own derates, with ``scan_en`` at 0, no clock uncertainty,
+inputs switching in 0 ps and 4 fF on each output. For one clock at a time,
+every port takes a delay of 0 against that clock, and the script measures
+for each input bit its setup and hold to the clock, and for each output bit
+its clock-to-output delay, from the worst path of each kind.
+
+The comparison covers every arc that either design has. An arc passes
+when the view lies within 3% of flat timing, or within 1 ps where 3% is
+less, since many setup and hold arcs lie within a few picoseconds of zero.
+An arc that only one of the two designs has fails. The views' clock-tree,
+pulse-width and period arcs are not compared, and neither are other input
+slews or output loads.
+
+Last results
+------------
+
+The figures below come from the final layout of 20 December, built on top
+of commit 3ba8ad5 (DEF sha256 ``3fafe82bbf34``), with the flow's own SPEF
+in place of sign-off's, which did not exist yet. ``check-liberty`` read the
+views written from the layout before it. ``check-xreset`` ran with the
+simulator named in ``tools/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - Check
+     - Figure
+     - Verdict
+   * - ``check-scan``
+     - 8 of 8 chains flush in exactly their length (7 of 3,251 or 3,252
+       flops on ``core_clk``, 1,609 on ``axi_clk``)
+     - PASS
+   * - ``check-xreset``, RTL
+     - 0 unknown control samples in 391 cycles after 3 resets
+     - PASS
+   * - ``check-xreset``, netlist
+     - 2,737 unknown samples in 391 cycles, all on ``scan_out[6:0]``
+     - FAIL
+   * - ``check-slvt``
+     - 6.9% of 98,455 cells (8.8% of 92,100 when placed)
+     - PASS
+   * - ``check-clocks``
+     - Insertion and skew 289.6 and 37.4 ps at SS, 214.7 and 35.3 ps at
+       TT, 175.9 and 37.4 ps at FF, over 22,769 sinks with 8 macro pins
+     - PASS
+   * - ``check-idle-power``
+     - Idle 0.777 mW is 3.7% of the load window's 21.161 mW (sequential
+       9.028, combinational 6.184, clock 5.948 mW). The clock group draws
+       0.410 mW of the idle figure.
+     - PASS
+   * - ``check-liberty``
+     - 1,467 of 1,551 arcs within the limit. Hold within 0.3 ps and
+       clock-to-output within 1.4 ps (0.3%) at every corner. 84 setup arcs
+       of ``rpt_in_data`` (83) and ``s_axi_awvalid`` (1) are more
+       pessimistic in the view than flat, 47 at SS (up to 9.9 ps), 34 at TT
+       (5.7 ps) and 3 at FF (1.5 ps).
+     - FAIL
+
+In the netlist, ``scan_out[6:0]`` show the last flop of each ``core_clk``
+chain, which is a data register without reset, so they stay unknown in
+functional mode until the data path loads those registers. The RTL ties
+``scan_out`` low, and ``scan_out[7]`` ends on the AXI reset pipeline, which
+is why neither shows the fault.
+
+Tests of the scripts
+--------------------
+
+Each script has a test under ``tests/scripts`` that feeds it a bad input
+and expects the failure, and a good one that passes where a small design
+serves. Run them all with ``tests/scripts/run.sh``, which ends with a line
+of passed and failed cases. The four-state test takes the simulator from
+``SIM_CMD``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Test
+     - Cases
+   * - ``slvt``
+     - DEF at 20% SLVT, DEF at 40%, a component list cut short, no file
+   * - ``scan``
+     - Eight small chains, a chain with one inverter too many, a chain
+       listed one flop longer than it is, no chain list
+   * - ``xreset``
+     - A small top whose control outputs reset, one whose report valid
+       keeps its value through reset, no design
+   * - ``clocks``
+     - A balanced small tree with a clock gate and an SRAM, 40 fF on the
+       gated branch, parasitics without one branch, no parasitics
+   * - ``power``
+     - A gated bank that stops when idle, one that keeps counting, a bench
+       without its idle window, parasitics without one net
+   * - ``liberty``
+     - A view written from the small block, an output arc 10% slow, an
+       input without its arcs, no view, derates that the view lacks
