@@ -442,6 +442,12 @@ def check_chains(report, design, masters):
             net, ends = follow_buffers(net, nets, components)
             if ("PIN", f"scan_out[{chain}]") in ends:
                 break
+            # the chain may end on the AND gate that holds scan_out low in functional mode
+            gated = [instance for instance, pin in ends
+                     if pin == "A" and components[instance]["master"].startswith("AND2")
+                     and ("PIN", f"scan_out[{chain}]") in nets.get(net_of(instance, "Y", nets), {}).get("members", [])]
+            if gated:
+                break
             successors = [instance for instance, pin in ends if pin == "SI" and instance in flops]
             if len(successors) != 1:
                 faults.append(f"chain {chain} breaks on net {net}")
