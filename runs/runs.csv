@@ -5,3 +5,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 004_hold_buffers,2026-12-20,3ba8ad5,ECO,0.022,0.000,0.002,0,0,16536,98913,router's own extraction; hold repair moved from global route to the ECO on extracted wires (100090 cells before); global route 112 tracks over the derated capacity with free tracks left
 005_signoff_slack,2026-12-20,3ba8ad5,sign-off slack,0.0335,0.000,-0.0011,0,0,16536,98913,sign-off slack electrical and clocks groups; 11 hold misses at FF on scan inputs and 19 ports without a buffer; clocks passed
 006_signoff_full,2026-12-20,98725f9,sign-off,0.0355,0.000,0.0010,0,2491,16519,98455,whole sign-off run: timing clocks routing lvs and power pass; fails structure (4 constant outputs and 4 unread inputs not allowed) drc M7.W.2 on the grid's via stacks (87 of 435 windows) ir VSS 3.29% and record; clock skew 36.4 ps
+007_grid_pairs,2026-12-20,eb18e52,sign-off drc and ir,,,,,4512,,,trial grid not committed: paired M9 straps centred on the register files and 5-cut arrays; worst drop 1.70% (was 3.29%); M7.W.2 cleared; M5.W.3 4512 markers in 87 of 435 windows
