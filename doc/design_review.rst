@@ -115,7 +115,8 @@ under ``tests/unit``.
      - major
      - Rails between M9 straps 50 um apart drop about 1.5%, and a single-cut
        stack adds 0.7%.
-     - Straps at a pitch of 30 um or less with multi-cut stacks.
+     - Straps at a pitch of 30 um or less with multi-cut stacks (built at
+       12.96 um, in VSS and VDD pairs, with four-cut arrays).
      - Sign-off ir, with its figure in runs/
    * - R14
      - major

@@ -417,13 +417,18 @@ register tree. ``axi_clk`` is balanced to the insertion delay of
 ``core_clk``.
 
 The supply uses the M1 and M2 rails, VDD and VSS straps on M9 at a pitch of
-12.96 um for each net over the whole core, M8 straps over the SRAMs and
-register files, and multi-cut stacked vias between them. M8 runs parallel
-to the rails, so over the cell rows an M8 strap would cut the other net's
-rails off from M9; there the rails are reached from M9 by stacked vias. At a 50 um pitch the rails drop about 1.5% and
-a single-cut stack adds 0.7%, so the 30 um pitch and the multi-cut stacks
-keep the block's own drop well inside 3%. The block's supply pins are its M9
-straps, and the SoC grid's drop adds to the block's own.
+12.96 um for each net over the whole core, M8 straps over the SRAMs, and
+multi-cut stacked vias between them. The M9 straps run in pairs, VSS and VDD
+with a gap of 1 um, and one pair is centred on the register files, whose
+thin M4 pins would otherwise carry the macro's current several um to a
+stack. Each via array has at most four cuts, so that its landings on M5 and
+M7 keep to the width rules of those layers. M8 runs parallel to the rails,
+so over the cell rows an M8 strap would cut the other net's rails off from
+M9; there the rails are reached from M9 by stacked vias. At a 50 um pitch
+the rails drop about 1.5% and a single-cut stack adds 0.7%, so the 12.96 um
+pitch and the multi-cut stacks keep the block's own drop well inside 3%. The
+block's supply pins are its M9 straps, and the SoC grid's drop adds to the
+block's own.
 
 Sizing
 ------

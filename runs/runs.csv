@@ -6,3 +6,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 005_signoff_slack,2026-12-20,3ba8ad5,sign-off slack,0.0335,0.000,-0.0011,0,0,16536,98913,sign-off slack electrical and clocks groups; 11 hold misses at FF on scan inputs and 19 ports without a buffer; clocks passed
 006_signoff_full,2026-12-20,98725f9,sign-off,0.0355,0.000,0.0010,0,2491,16519,98455,whole sign-off run: timing clocks routing lvs and power pass; fails structure (4 constant outputs and 4 unread inputs not allowed) drc M7.W.2 on the grid's via stacks (87 of 435 windows) ir VSS 3.29% and record; clock skew 36.4 ps
 007_grid_pairs,2026-12-20,eb18e52,sign-off drc and ir,,,,,4512,,,trial grid not committed: paired M9 straps centred on the register files and 5-cut arrays; worst drop 1.70% (was 3.29%); M7.W.2 cleared; M5.W.3 4512 markers in 87 of 435 windows
+008_grid_four_cuts,2026-12-20,466cac5,sign-off drc and ir,,,,,0,,,paired M9 straps centred on the register files and 4-cut arrays; drop VDD 1.86% and VSS 1.77% (was 2.97% and 3.29%); no judged marker in 87 of 435 windows; only the pending rows of run 006 fail
+009_signoff_full,2026-12-20,466cac5,sign-off,0.0427,0.000,0.0006,0,0,16511,97594,whole sign-off run with --record on the grid of run 008: every check passes on its figures; drc ir and record fail only on the pending rows of run 006 that nothing fails under; drop VDD 1.86% VSS 1.77%; clock skew 34.9 ps
