@@ -207,11 +207,11 @@ slews or output loads.
 Last results
 ------------
 
-The figures below come from the final layout of 20 December, built on top
-of commit 3ba8ad5 (DEF sha256 ``3fafe82bbf34``), with the flow's own SPEF
-in place of sign-off's, which did not exist yet. ``check-liberty`` read the
-views written from the layout before it. ``check-xreset`` ran with the
-simulator named in ``tools/README.rst``.
+The figures below come from the final layout built from commit 82a24b4
+(DEF sha256 ``9b8519188325``), the layout that sign-off passed in
+``runs/010_signoff_pass.rst``, with the flow's SPEF of that layout.
+``check-liberty`` read the views that ``make views`` wrote from it.
+``check-xreset`` ran with the simulator named in ``tools/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -228,33 +228,31 @@ simulator named in ``tools/README.rst``.
      - 0 unknown control samples in 391 cycles after 3 resets
      - PASS
    * - ``check-xreset``, netlist
-     - 2,737 unknown samples in 391 cycles, all on ``scan_out[6:0]``
-     - FAIL
+     - 0 unknown control samples in 391 cycles after 3 resets
+     - PASS
    * - ``check-slvt``
-     - 6.9% of 98,455 cells (8.8% of 92,100 when placed)
+     - 5.4% of 97,594 cells
      - PASS
    * - ``check-clocks``
-     - Insertion and skew 289.6 and 37.4 ps at SS, 214.7 and 35.3 ps at
-       TT, 175.9 and 37.4 ps at FF, over 22,769 sinks with 8 macro pins
+     - Insertion and skew 282.9 and 35.4 ps at SS, 210.3 and 30.5 ps at
+       TT, 173.7 and 30.6 ps at FF, over 22,769 sinks with 8 macro pins
      - PASS
    * - ``check-idle-power``
-     - Idle 0.777 mW is 3.7% of the load window's 21.161 mW (sequential
-       9.028, combinational 6.184, clock 5.948 mW). The clock group draws
-       0.410 mW of the idle figure.
+     - Idle 0.735 mW is 3.5% of the load window's 21.104 mW. The clock
+       group draws 0.380 mW of the idle figure.
      - PASS
    * - ``check-liberty``
-     - 1,467 of 1,551 arcs within the limit. Hold within 0.3 ps and
-       clock-to-output within 1.4 ps (0.3%) at every corner. 84 setup arcs
-       of ``rpt_in_data`` (83) and ``s_axi_awvalid`` (1) are more
-       pessimistic in the view than flat, 47 at SS (up to 9.9 ps), 34 at TT
-       (5.7 ps) and 3 at FF (1.5 ps).
+     - 1,393 of 1,527 arcs within the limit. Hold and clock-to-output lie
+       within the limit at every corner. 134 setup arcs of
+       ``rpt_in_data``, ``s_axi_awvalid`` and ``s_axi_arvalid`` are more
+       pessimistic in the view than flat, 55 at SS (up to 10.2 ps), 52 at
+       TT and 27 at FF.
      - FAIL
 
-In the netlist, ``scan_out[6:0]`` show the last flop of each ``core_clk``
-chain, which is a data register without reset, so they stay unknown in
-functional mode until the data path loads those registers. The RTL ties
-``scan_out`` low, and ``scan_out[7]`` ends on the AXI reset pipeline, which
-is why neither shows the fault.
+On an earlier layout the netlist gave 2,737 unknown samples, all on
+``scan_out[6:0]``, which then showed the last flop of each ``core_clk``
+chain, a data register without reset. The stitch now gates each
+``scan_out`` with ``scan_en``, so the ports are low in functional mode.
 
 Tests of the scripts
 --------------------
