@@ -23,6 +23,11 @@ The recorded figures of run 009 were compared and all 21 agree, so
 in both modes (after the specification's 10 ps hold uncertainty), drop
 1.86%, clock skew 34.9 ps and 97,594 placed cells.
 
+Two further draws of the DRC deck on the same GDS, ``--only drc`` with
+``--seed 1`` and ``--seed 2``, each judged another 87 windows and passed
+with no judged marker (38 and 40 minutes on 4 cores). The three draws may
+overlap, so the deck has still not judged every window.
+
 Not applicable: ``frozen`` (no ECO freeze is configured), ``antenna`` (the
 kit has no antenna rules), ``rebuilt`` (no committed view is compared),
 ``levels`` (no hardened block inside) and ``faults`` (no fault run is
