@@ -14,6 +14,9 @@ PNR_CMD = $(PNR) -no_init -no_splash -threads $(NUM_CORES) -exit
 export CTS_ARGS = -max_skew 40 -max_slew 60
 export HOLD_REPAIR_ARGS = -hold_missed_only
 
+# Router settings that the timing views are written under
+export VIEW_TIMING_TCL = tools/view_timing.tcl
+
 # Simulation
 SIM = poppy
 
