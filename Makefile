@@ -130,7 +130,7 @@ $(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/gds.py
 VIEW_CORNERS = ss tt ff
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/tpmi_$(corner).lib) $(BUILD)/views/tpmi.gds
 
-$(BUILD)/views/tpmi_%.lib: $(BUILD)/8_final.odb flow/views.tcl flow/corners.tcl flow/common.tcl $(FUNC_SDC)
+$(BUILD)/views/tpmi_%.lib: $(BUILD)/8_final.odb flow/views.tcl flow/corners.tcl flow/common.tcl $(FUNC_SDC) $(VIEW_TIMING_TCL)
 	@mkdir -p $(@D)
 	BUILD_DIR=$(BUILD) CORNER=$* $(PNR_CMD) flow/views.tcl 2>&1 | tee $(BUILD)/views/tpmi_$*.log
 

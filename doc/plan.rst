@@ -406,6 +406,11 @@ West and east pins are on M4 and M6, each east pin at its west partner's y
 offset, and south pins on M5 and M7. Signals route on M1 to M7. The chains
 cross the SRAM columns on M6, above their M1 to M4 obstruction.
 
+Every signal port meets one BUFx2 within 10 um of its pin, and nothing
+else. An input then presents under 1 fF to the neighbour's output, inside
+the 4 fF that those outputs are timed with, and no output net carries a
+load inside the block, so the load outside never slows an internal path.
+
 Clock and power budgets
 -----------------------
 

@@ -14,6 +14,57 @@ unset_dont_touch [get_nets scan_en]
 # Stitch the chains by location
 source flow/scan_stitch.tcl
 
+# Put a buffer at each signal port. An input then shows a neighbour one
+# small pin beside the edge, and an output net carries nothing inside the
+# block, so the load outside never slows an internal path.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# Give each signal port a buffer within 10 um of its pin. Synthesis and the
+# placer leave some ports on a buffer near their loads instead, which shows
+# a neighbour a long wire. Keep the buffers and their nets to the pins out of
+# later repair, which would otherwise rebuffer them far from the pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set reach [expr {10 * $dbu}]
+set clock_ports [concat {*}[lmap clock [all_clocks] { lmap pin [get_property $clock sources] { get_full_name $pin } }]]
+set kept 0
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] != 1} {
+    continue
+  }
+  if {[$bterm getName] in $clock_ports || ![llength [$net getITerms]]} {
+    continue
+  }
+  if {[llength [lmap iterm [$net getITerms] { if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} continue; set iterm }]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set iterms [$net getITerms]
+  set near 0
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    lassign [$inst getLocation] cell_x cell_y
+    set near [expr {[string match BUF* [[$inst getMaster] getName]] && abs($cell_x - $x) + abs($cell_y - $y) <= $reach}]
+  }
+  if {!$near} {
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2 * $dbu) / double($dbu)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 2 * $dbu) / double($dbu)}]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name port_buffer -net_name port_net]
+    set inst [$block findInst [get_full_name $buffer]]
+    incr added
+  }
+  $inst setDoNotTouch 1
+  [$bterm getNet] setDoNotTouch 1
+  incr kept
+}
+puts "place: $kept port buffers kept from repair, $added of them added beside their pins"
+
 # Buffer the wide nets that synthesis leaves to layout, then legalize
 estimate_parasitics -placement
 repair_design

@@ -22,7 +22,11 @@ set_propagated_clock [all_clocks]
 file copy -force $::env(BUILD_DIR)/8_final.spef $views/tpmi_$corner.spef
 read_spef $views/tpmi_$corner.spef
 
-# Liberty of the block at this corner
+# Liberty of the block at this corner, timed as sign-off times the layout.
+# The router's settings for that come from VIEW_TIMING_TCL.
+if {[info exists ::env(VIEW_TIMING_TCL)] && $::env(VIEW_TIMING_TCL) ne ""} {
+  source $::env(VIEW_TIMING_TCL)
+}
 write_timing_model -library_name tpmi_$corner -cell_name tpmi $views/tpmi_$corner.lib
 puts "views: wrote tpmi_$corner.lib and tpmi_$corner.spef"
 

@@ -363,6 +363,34 @@ def check_pins(report, design):
     report.check("pin sides", faults, "west and east on M4 and M6 with partners level, south on M5 and M7, core_clk at the centre")
 
 
+def check_port_buffers(report, design, reach):
+    """Each signal port meets one buffer beside its pin, and nothing else."""
+    components = design["components"]
+    limit = reach * design["dbu"]
+    faults = []
+    buffered = 0
+    for name, pin in design["pins"].items():
+        if name in ("VDD", "VSS", "core_clk", "axi_clk") or pin["place"] is None:
+            continue
+        net = design["nets"].get(net_of("PIN", name, design["nets"]))
+        cells = [instance for instance, _ in (net["members"] if net else []) if instance != "PIN"]
+        if not cells or all(components[cell]["master"].startswith("TIE") for cell in cells):
+            continue
+        if len(cells) != 1:
+            faults.append(f"{name} meets {len(cells)} cells, not one buffer")
+            continue
+        if not components[cells[0]]["master"].startswith("BUF"):
+            faults.append(f"{name} meets {cells[0]}, a {components[cells[0]]['master']}, not a buffer")
+            continue
+        x, y = components[cells[0]]["place"]
+        distance = abs(x - pin["place"][0]) + abs(y - pin["place"][1])
+        if distance > limit:
+            faults.append(f"{name} meets its buffer {cells[0]} {distance / design['dbu']:.1f} um from the pin")
+            continue
+        buffered += 1
+    report.check("port buffers", faults, f"{buffered} ports each meet one buffer within {reach:g} um")
+
+
 def trace_clock(net_name, nets, components, masters, seen=None):
     """Follow a clock net back through gates and buffers to its port."""
     seen = seen or set()
@@ -445,7 +473,8 @@ def check_chains(report, design, masters):
             # the chain may end on the AND gate that holds scan_out low in functional mode
             gated = [instance for instance, pin in ends
                      if pin == "A" and components[instance]["master"].startswith("AND2")
-                     and ("PIN", f"scan_out[{chain}]") in nets.get(net_of(instance, "Y", nets), {}).get("members", [])]
+                     and net_of(instance, "Y", nets) in nets
+                     and ("PIN", f"scan_out[{chain}]") in follow_buffers(net_of(instance, "Y", nets), nets, components)[1]]
             if gated:
                 break
             successors = [instance for instance, pin in ends if pin == "SI" and instance in flops]
@@ -545,6 +574,7 @@ def main():
     parser.add_argument("--halo", type=float, default=2.0)
     parser.add_argument("--signal-layers", default="M2-M7")
     parser.add_argument("--clock-layers", default="M5-M7")
+    parser.add_argument("--port-reach", type=float, default=10.0)
     args = parser.parse_args()
 
     print(f"floorplan check: reading {args.def_file}")
@@ -562,6 +592,7 @@ def main():
     check_keepouts(report, design, masters, args)
     check_pins(report, design)
     check_chains(report, design, masters)
+    check_port_buffers(report, design, args.port_reach)
     check_layers(report, design, args)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Small placed DEF in the tpmi floorplan, whole or with two faults."""
+"""Small placed DEF in the tpmi floorplan, whole or with three faults."""
 
 import sys
 
@@ -73,7 +73,6 @@ def main():
             name = f"chain{chain}_flop{link}"
             flops.append((chain, name))
             components.append((name, FLOP[0], MARGIN + 4.0 + 3.0 * (2 * chain + link), MARGIN + ROW, "N"))
-    components.append(("scan_en_buffer", BUFFER[0], MARGIN + 60.0, MARGIN + ROW, "N"))
 
     # pins
     pins = []
@@ -88,13 +87,22 @@ def main():
     for index, name in enumerate(south):
         pins.append((name, "M5" if index % 2 == 0 else "M7", die_w / 2 + 2.0 + index * 0.576, 0.1))
 
+    # a buffer beside each scan port, one far from scan_en when broken
+    places = {name: (x, y) for name, layer, x, y in pins}
+    for name in ["scan_en"] + [f"scan_in[{i}]" for i in range(8)] + [f"scan_out[{i}]" for i in range(8)]:
+        x, y = places[name]
+        if broken and name == "scan_en":
+            x = MARGIN + 60.0
+        components.append((f"port_buffer_{name}".replace("[", "_").replace("]", ""), BUFFER[0], x, MARGIN + 2 * ROW, "N"))
+
     # nets: clocks, chains and the scan_en buffer
     nets = {"core_clk": [("PIN", "core_clk")], "axi_clk": [("PIN", "axi_clk")],
-            "scan_en": [("PIN", "scan_en"), ("scan_en_buffer", "A")], "scan_en_leaf": [("scan_en_buffer", "Y")]}
+            "scan_en": [("PIN", "scan_en"), ("port_buffer_scan_en", "A")], "scan_en_leaf": [("port_buffer_scan_en", "Y")]}
     for chain in range(8):
         clock = "axi_clk" if chain == 7 else "core_clk"
-        previous = f"scan_in[{chain}]"
-        nets[previous] = [("PIN", previous)]
+        nets[f"scan_in[{chain}]"] = [("PIN", f"scan_in[{chain}]"), (f"port_buffer_scan_in_{chain}", "A")]
+        previous = f"scan_in_{chain}_buffered"
+        nets[previous] = [(f"port_buffer_scan_in_{chain}", "Y")]
         for link in range(2):
             name = f"chain{chain}_flop{link}"
             nets[clock].append((name, "CLK"))
@@ -103,7 +111,8 @@ def main():
             nets[f"{name}_d"] = [(name, "D")]
             previous = f"{name}_q"
             nets[previous] = [(name, "QN")]
-        nets[previous].append(("PIN", f"scan_out[{chain}]"))
+        nets[previous].append((f"port_buffer_scan_out_{chain}", "A"))
+        nets[f"scan_out[{chain}]"] = [(f"port_buffer_scan_out_{chain}", "Y"), ("PIN", f"scan_out[{chain}]")]
 
     out = sys.stdout
     out.write("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN tpmi ;\n")

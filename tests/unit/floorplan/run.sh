@@ -26,7 +26,8 @@ else
   failed=$((failed + 1))
 fi
 
-# Fail the floorplan with S1 turned and an east pin off its partner
+# Fail the floorplan with S1 turned, an east pin off its partner and the
+# scan_en buffer far from its pin
 echo "floorplan test: broken floorplan"
 python3 "$here/make_def.py" broken > "$work/broken.def"
 if python3 "$root/scripts/check_floorplan.py" "$work/broken.def" "${lefs[@]}" > "$work/broken.log" 2>&1; then
@@ -34,9 +35,10 @@ if python3 "$root/scripts/check_floorplan.py" "$work/broken.def" "${lefs[@]}" > 
   echo "floorplan test: broken floorplan passes"
   failed=$((failed + 1))
 elif grep -q "S1 .* is N, not FN" "$work/broken.log" && grep -q "srs_out_re\[2\] is not level with srs_in_re\[2\]" "$work/broken.log" \
-    && grep -q "^5 passed, 2 failed$" "$work/broken.log"; then
+    && grep -q "scan_en meets its buffer port_buffer_scan_en .* um from the pin" "$work/broken.log" \
+    && grep -q "^5 passed, 3 failed$" "$work/broken.log"; then
   grep "^FAIL\|^     " "$work/broken.log"
-  echo "floorplan test: broken floorplan fails on its two faults"
+  echo "floorplan test: broken floorplan fails on its three faults"
   passed=$((passed + 1))
 else
   cat "$work/broken.log"
