@@ -207,9 +207,9 @@ slews or output loads.
 Last results
 ------------
 
-The figures below come from the final layout built from commit 82a24b4
-(DEF sha256 ``9b8519188325``), the layout that sign-off passed in
-``runs/010_signoff_pass.rst``, with the flow's SPEF of that layout.
+The figures below come from the final layout built from commit 15f017d
+(DEF sha256 ``4cc28191beaa``), the layout that sign-off passed in
+``runs/011_port_buffers.rst``, with the flow's SPEF of that layout.
 ``check-liberty`` read the views that ``make views`` wrote from it.
 ``check-xreset`` ran with the simulator named in ``tools/README.rst``.
 
@@ -231,23 +231,24 @@ The figures below come from the final layout built from commit 82a24b4
      - 0 unknown control samples in 391 cycles after 3 resets
      - PASS
    * - ``check-slvt``
-     - 5.4% of 97,594 cells
+     - 5.6% of 98,747 cells
      - PASS
    * - ``check-clocks``
-     - Insertion and skew 282.9 and 35.4 ps at SS, 210.3 and 30.5 ps at
-       TT, 173.7 and 30.6 ps at FF, over 22,769 sinks with 8 macro pins
+     - Insertion and skew 298.5 and 43.8 ps at SS, 222.6 and 40.5 ps at
+       TT, 182.5 and 40.7 ps at FF, over 22,769 sinks with 8 macro pins
      - PASS
    * - ``check-idle-power``
-     - Idle 0.735 mW is 3.5% of the load window's 21.104 mW. The clock
-       group draws 0.380 mW of the idle figure.
+     - Idle 0.772 mW is 3.7% of the load window's 21.077 mW. The clock
+       group draws 0.417 mW of the idle figure.
      - PASS
    * - ``check-liberty``
-     - 1,393 of 1,527 arcs within the limit. Hold and clock-to-output lie
-       within the limit at every corner. 134 setup arcs of
-       ``rpt_in_data``, ``s_axi_awvalid`` and ``s_axi_arvalid`` are more
-       pessimistic in the view than flat, 55 at SS (up to 10.2 ps), 52 at
-       TT and 27 at FF.
-     - FAIL
+     - 1,527 of 1,527 arcs within the limit at SS, TT and FF
+     - PASS
+
+On the layout of run 010 the Liberty check found 134 setup arcs more
+pessimistic in the views than flat, by up to 10.2 ps. The views now time
+two inputs of a gate on one net one at a time, as flat timing does, and no
+output net loads logic inside the block (``runs/011_port_buffers.rst``).
 
 On an earlier layout the netlist gave 2,737 unknown samples, all on
 ``scan_out[6:0]``, which then showed the last flop of each ``core_clk``
