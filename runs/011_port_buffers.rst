@@ -85,7 +85,8 @@ file was not written again.
 
 The ECO added 806 hold buffers, against 539 before, and the block now lies
 1.3% under the 100,000-cell ceiling. The DRC deck judged 87 of the 435
-windows.
+windows, and two further draws on the same GDS (``--only drc`` with
+``--seed 1`` and ``--seed 2``) passed with no judged marker.
 
 Own checks
 ----------
