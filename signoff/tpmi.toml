@@ -42,11 +42,6 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers sit at word addresses, so the byte offset is ignored"
 
-# Outline frozen at RTL freeze: die 287.55 x 145.26 um
-[[goal]]
-figure = "die_area_um2"
-max = 41770
-
 # Report latency of a 16-group user scored on an idle block, as the plan bounds it
 [[goal]]
 figure = "bench_report_latency_cycles"
