@@ -490,11 +490,21 @@ module tpmi_eng
   );
 
   // expect answers at 8, 30 and 52
+  // synthesis translate_off
+  // Check only once a reset held for two edges has acted. Every flop starts
+  // at a random value, the reset taps included, and a tap that starts at 1
+  // resets one unit alone.
+  logic reset_held = 1'b0;
+  logic reset_acted = 1'b0;
+
   always_ff @(posedge gclk) begin
-    if (!rst_tap) begin
+    reset_held <= rst_tap;
+    if (rst_tap && reset_held)
+      reset_acted <= 1'b1;
+    if (!rst_tap && reset_acted)
       assert (recip_done == (live[8] | live[30] | live[52]));
-    end
   end
+  // synthesis translate_on
 
   always_ff @(posedge gclk) begin
     if (live[8]) begin

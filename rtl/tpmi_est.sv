@@ -382,8 +382,22 @@ module tpmi_est
     .active(conj_active)
   );
 
+  // synthesis translate_off
+  // Check only once a reset held for two edges has acted. Every flop starts
+  // at a random value, the reset taps included, and a tap that starts at 1
+  // resets one unit alone.
+  logic reset_held = 1'b0;
+  logic reset_acted = 1'b0;
+
+  always_ff @(posedge gclk) begin
+    reset_held <= rst_tap;
+    if (rst_tap && reset_held)
+      reset_acted <= 1'b1;
+  end
+
   // The RE delay and the tag delay must match the reference and the multiply.
-  assert property (@(posedge gclk) disable iff (rst_tap) ref_valid == mix_valid && tag_valid == z_valid);
+  assert property (@(posedge gclk) disable iff (rst_tap || !reset_acted) ref_valid == mix_valid && tag_valid == z_valid);
+  // synthesis translate_on
 
   // carry the block and group tags along
   assign re_tag = {re_first, re_phase, re_used, re_group_start, re_group, re_final, re_complete, re_user, re_rxport};

@@ -111,9 +111,23 @@ module tpmi_est_average (
     end
   end
 
+  // synthesis translate_off
+  // Check only once a reset held for two edges has acted. Every flop starts
+  // at a random value, the reset taps included, and a tap that starts at 1
+  // resets one unit alone.
+  logic reset_held = 1'b0;
+  logic reset_acted = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_held <= rst;
+    if (rst && reset_held)
+      reset_acted <= 1'b1;
+  end
+
   // A group arrives at least 4 cycles after the one before it, and runs of
   // at least 8 REs per group keep the backlog within one waiting slot.
-  assert property (@(posedge clk) disable iff (rst) !(group_valid && slot_full[write_slot]));
+  assert property (@(posedge clk) disable iff (rst || !reset_acted) !(group_valid && slot_full[write_slot]));
+  // synthesis translate_on
 
   // pick the lane and the factor
   always_ff @(posedge clk) begin

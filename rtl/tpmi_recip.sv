@@ -37,11 +37,21 @@ module tpmi_recip (
 
   // The multiplier takes the first product at stage 1 and the second at
   // stage 4, so two pivots must never enter 3 cycles apart.
+  // synthesis translate_off
+  // Check only once a reset held for two edges has acted. Every flop starts
+  // at a random value, the reset taps included, and a tap that starts at 1
+  // resets one unit alone.
+  logic reset_held = 1'b0;
+  logic reset_acted = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_held <= rst;
+    if (rst && reset_held)
+      reset_acted <= 1'b1;
+    if (!rst && reset_acted)
       assert (!(stage[1] && stage[4]));
-    end
   end
+  // synthesis translate_on
 
   // normalize the pivot
   always_comb begin

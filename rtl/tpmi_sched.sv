@@ -133,11 +133,21 @@ module tpmi_sched import tpmi_pkg::*; (
   end
 
   // check the user that the scorer frees
+  // synthesis translate_off
+  // Check only once a reset held for two edges has acted. Every flop starts
+  // at a random value, the reset taps included, and a tap that starts at 1
+  // resets one unit alone.
+  logic reset_held = 1'b0;
+  logic reset_acted = 1'b0;
+
   always_ff @(posedge gclk) begin
-    if (!rst_tap && done_valid) begin
+    reset_held <= rst_tap;
+    if (rst_tap && reset_held)
+      reset_acted <= 1'b1;
+    if (!rst_tap && reset_acted && done_valid)
       done_user_check : assert (done_user == bank_user[done_bank]);
-    end
   end
+  // synthesis translate_on
 
   // look up the user's parameters
   // The estimator may take one register stage each way, so the parameters

@@ -159,7 +159,21 @@ module tpmi_score
     end
   end
 
-  assert property (@(posedge gclk) disable iff (rst_tap) !overflow);
+  // synthesis translate_off
+  // Check only once a reset held for two edges has acted. Every flop starts
+  // at a random value, the reset taps included, and a tap that starts at 1
+  // resets one unit alone.
+  logic reset_held = 1'b0;
+  logic reset_acted = 1'b0;
+
+  always_ff @(posedge gclk) begin
+    reset_held <= rst_tap;
+    if (rst_tap && reset_held)
+      reset_acted <= 1'b1;
+  end
+
+  assert property (@(posedge gclk) disable iff (rst_tap || !reset_acted) !overflow);
+  // synthesis translate_on
 
   always_ff @(posedge gclk) begin
     if (rst_tap) begin
@@ -402,7 +416,9 @@ module tpmi_score
 
   // The scheduler never gives a bank to a new user before its scan is done,
   // so the scan and the sums never read the same register file.
-  assert property (@(posedge gclk) disable iff (rst_tap) !(scan_reading && issue && !head.first && head.bank == scan_bank));
+  // synthesis translate_off
+  assert property (@(posedge gclk) disable iff (rst_tap || !reset_acted) !(scan_reading && issue && !head.first && head.bank == scan_bank));
+  // synthesis translate_on
 
   // report word and queue
   logic [1:0] rank_m1;
