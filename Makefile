@@ -17,7 +17,7 @@ export SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS CLOCK_GATE_CELL SYNTH_THREAD
 export CORE_UTILIZATION CORE_ASPECT_RATIO MACRO_HALO_PIN_SIDE MACRO_HALO
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING_LAYER IO_PLACER_H IO_PLACER_V
 export TAPCELL_DISTANCE TAP_CELL_NAME PDN_STRAP_PITCH PLACE_DENSITY NUM_CORES SCAN_CHAINS
-export FUNC_SDC SHIFT_SDC
+export FUNC_SDC SHIFT_SDC MACRO_HOLD_MARGIN_PS MACRO_SETUP_KEEP_PS
 
 .PHONY: synth floorplan scan place picture check-floorplan test
 
@@ -88,7 +88,7 @@ print-%:
 # Clock trees, then timing repair at SS and FF
 cts: $(BUILD)/5_cts.odb
 
-$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl flow/common.tcl $(FUNC_SDC)
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl flow/common.tcl flow/settings.mk $(FUNC_SDC)
 	BUILD_DIR=$(BUILD) $(PNR_CMD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log
 
 # Global route with setup repair, then detailed route
@@ -102,7 +102,7 @@ $(BUILD)/7_route.odb: $(BUILD)/5_cts.odb flow/route.tcl flow/corners.tcl flow/co
 EXTRACT = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl
 eco: $(BUILD)/7_eco.odb
 
-$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/common.tcl $(FUNC_SDC)
+$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/common.tcl flow/settings.mk $(FUNC_SDC)
 	EXTRACT_DEF=$(BUILD)/7_route.def EXTRACT_SPEF=$(BUILD)/7_route.spef $(EXTRACT) 2>&1 | tee $(BUILD)/7_route_extract.log
 	BUILD_DIR=$(BUILD) $(PNR_CMD) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco.log
 

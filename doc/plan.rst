@@ -435,6 +435,30 @@ pitch and the multi-cut stacks keep the block's own drop well inside 3%. The
 block's supply pins are its M9 straps, and the SoC grid's drop adds to the
 block's own.
 
+Timing margins
+--------------
+
+Paths between standard cells are repaired to sign-off's own bounds: 30 ps
+of setup and 10 ps of hold uncertainty and 5% on-chip variation, with 1 ps
+of hold kept in the ECO for the nets that it routes again. Repair runs with
+``scan_en`` free, so the shift paths get their hold repair in the same
+passes.
+
+The SRAM and register-file timing views are typical-only. Sign-off derates
+their clock-to-output by 10% each way, but holds their inputs to the views'
+50 ps setup and hold times as given. A slow or fast macro can need those
+times 10% longer, so every path that ends at a macro input keeps a hold
+margin of 5 ps (10% of 50 ps) beyond sign-off's bound, at SS and FF in both
+modes. The flow gives the macro clock pins a hold uncertainty of 15 ps in
+place of 10 during the repairs after the clock tree and in the ECO, and
+``make check-macro-hold`` holds the final layout to the margin.
+
+Hold buffers on a macro input take setup slack from the same input. The
+macro clock pins therefore carry a setup uncertainty of 685 ps during
+repair, so that hold repair pads no macro input below 655 ps of setup slack
+at SS. Before the margin, the worst macro input had 652.7 ps (run 011).
+Paths from the macro outputs are not padded by this repair.
+
 Sizing
 ------
 

@@ -143,3 +143,38 @@ proc total_slack {side} {
   }
   return $slack
 }
+
+# Hold margin at the macros. A clock pin's own uncertainty replaces the
+# clock's in the timer, so each macro clock pin gets the constraints' hold
+# uncertainty plus the margin, and paths between registers keep sign-off's.
+# The pins' setup uncertainty keeps the setup slack that the macro inputs
+# had before the margin, so that hold repair pads no input below it.
+proc set_macro_hold_margin {} {
+  set file [open $::env(FUNC_SDC)]
+  set text [read $file]
+  close $file
+  foreach side {setup hold} {
+    if {![regexp -line "^\\s*set_clock_uncertainty\\s+-$side\\s+(\[0-9.\]+)" $text -> uncertainty($side)]} {
+      error "corners: no $side uncertainty in $::env(FUNC_SDC)"
+    }
+  }
+  set hold [expr {$uncertainty(hold) + $::env(MACRO_HOLD_MARGIN_PS)}]
+  set setup [expr {$uncertainty(setup) + $::env(MACRO_SETUP_KEEP_PS)}]
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  if {![llength $pins]} {
+    error "corners: no macro clock pins"
+  }
+  set_clock_uncertainty -hold $hold $pins
+  set_clock_uncertainty -setup $setup $pins
+  puts "corners: hold uncertainty $hold ps and setup uncertainty $setup ps at [llength $pins] macro clock pins"
+}

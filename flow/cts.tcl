@@ -141,6 +141,7 @@ puts "cts: $trunk trunk nets on the double rule"
 # Time the tree, with the port budgets following it
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
+set_macro_hold_margin
 estimate_parasitics -placement
 report_clock_tree {ss ff}
 

@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 # so the constraints without them come first.
 read_constraints [constraints_without_drivers $::env(FUNC_SDC) $::env(BUILD_DIR)/7_eco_views.sdc]
 set_propagated_clock [all_clocks]
+set_macro_hold_margin
 unset_case_analysis [get_ports scan_en]
 read_spef $::env(BUILD_DIR)/7_route.spef
 report_worst_slack -min
@@ -28,12 +29,13 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold with delay cells, only where it misses, and keep 1 ps for the
-# nets that are routed again. Then repair again with the ports' drivers,
-# and setup where it misses.
+# nets that are routed again, on top of the macros' margin. Then repair
+# again with the ports' drivers, and setup where it misses.
 global_route -start_incremental
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 1 {*}$::env(HOLD_REPAIR_ARGS)
 read_constraints $::env(FUNC_SDC)
+set_macro_hold_margin
 unset_case_analysis [get_ports scan_en]
 report_worst_slack -max
 report_worst_slack -min

@@ -54,6 +54,11 @@ TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 # Power grid
 PDN_STRAP_PITCH = 12.96
 
+# Macro pin margins (ps): hold for the repairs and the own check, and the
+# setup slack into the macros that hold repair keeps
+MACRO_HOLD_MARGIN_PS = 5
+MACRO_SETUP_KEEP_PS = 655
+
 # Placement
 PLACE_DENSITY = 0.60
 NUM_CORES ?= 8
