@@ -74,12 +74,18 @@ test:
 	done; \
 	echo "test: tests/scripts/run.sh"; \
 	if bash tests/scripts/run.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	if [ -e tests/run_bench.sh ]; then \
-	  echo "test: tests/run_bench.sh"; \
-	  if bash tests/run_bench.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	fi; \
+	echo "test: tests/run_bench.sh"; \
+	if bash tests/run_bench.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "test: make bench-random-start"; \
+	if $(MAKE) --no-print-directory bench-random-start; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Bench runs from random start states, with the design's assertions on
+bench-random-start:
+	SIM_CMD="$(SIM_CMD)" SIM_RANDOM_START="$(SIM_RANDOM_START)" bash tests/run_random_start.sh
+
+.PHONY: bench-random-start
 
 # Print a variable
 print-%:

@@ -339,7 +339,9 @@ Resets
 ``core_rst_n`` and ``axi_rst_n`` each pass a register at the pin and a
 second register, and each unit takes them through a tap register of its own,
 so the registers of a domain reset at edge E+3 and leave reset at edge R+3
-of their clock. Hold a reset low for at least 4 edges of its clock.
+of their clock. Hold a reset low for at least 4 edges of its clock. An
+output that is defined after edge E+3 is first sampled with that value at
+edge E+4, and after power-up it can hold any value before then.
 
 ``core_rst_n`` alone:
 

@@ -44,6 +44,13 @@ suites.
      - The floorplan check on a good and a broken placed design
    * - ``tests/run_bench.sh``
      - The ten runs of the top-level testbench (``tb/README.rst``)
+   * - ``make bench-random-start``
+     - The same ten runs in the simulator, from 3 random two-state starts
+       each, with the RTL assertions on
+
+Every RTL assertion is armed only after its unit's reset has been seen and
+released. The testbench takes its first handshake at edge E+4 of the first
+reset, because outputs sampled at edge E+3 still hold their start values.
 
 Coverage and mutants
 --------------------
@@ -89,9 +96,8 @@ Known weaknesses
   not seen.
 * The saturation scenario of the ``arith`` run depends on the candidate
   issue order and on two engines.
-* RTL assertions in ``tpmi_eng`` and ``tpmi_est_average`` fire before reset
-  acts when flops start at random values. Sign-off's gate-level runs use
-  netlists without assertions, and the RTL runs start from zeros.
+* The RTL assertions act only in RTL runs, because sign-off's gate-level
+  runs use netlists without them.
 * The channel estimates are checked bit-exact, and against a
   floating-point channel only in the model's end-to-end test. The
   9-fraction-bit elimination factor costs up to about 0.3 bit on badly

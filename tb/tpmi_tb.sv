@@ -188,6 +188,7 @@ module tpmi_tb;
   longint core_reset_r = -FAR;
   bit core_reset_last = 1'b1;
   bit core_armed = 1'b0;
+  longint core_armed_edge = FAR;
 
   // AXI reset edges, numbered in axi_clk edges
   longint axi_edge = 0;
@@ -195,6 +196,7 @@ module tpmi_tb;
   longint axi_reset_r = -FAR;
   bit axi_reset_last = 1'b1;
   bit axi_armed = 1'b0;
+  longint axi_armed_edge = FAR;
 
   // a word sampled from edge E+1 up to edge R+2 is neither used nor forwarded
   function automatic bit core_dropped(longint sample_edge);
@@ -315,8 +317,14 @@ module tpmi_tb;
 
   // set the flags that the assertions sample at the following negedge
   function automatic void update_flags();
-    if (!core_armed && core_reset_e > -FAR && core_edge >= core_reset_e + 3) core_armed = 1'b1;
-    if (!axi_armed && axi_reset_e > -FAR && core_edge / 2 >= axi_reset_e + 3) axi_armed = 1'b1;
+    if (!core_armed && core_reset_e > -FAR && core_edge >= core_reset_e + 3) begin
+      core_armed = 1'b1;
+      core_armed_edge = core_edge;
+    end
+    if (!axi_armed && axi_reset_e > -FAR && core_edge / 2 >= axi_reset_e + 3) begin
+      axi_armed = 1'b1;
+      axi_armed_edge = core_edge / 2;
+    end
     srs_due = srs_history[(core_edge - 2) & 7];
     srs_due_valid = core_armed && srs_due[0] && !core_dropped(core_edge - 2);
     core_quiet_now = core_quiet(core_edge);
@@ -353,6 +361,7 @@ module tpmi_tb;
     logic [42:0] pins;
     longint accepted;
     int user;
+    bit defined;
     k = core_edge;
 
     // follow the core reset
@@ -369,6 +378,11 @@ module tpmi_tb;
     core_reset_last = sampled;
     if (!core_armed) return;
 
+    // Take no handshake at edge E+3 of the first reset. The outputs are
+    // defined only after that edge, so the pins it samples still hold the
+    // start state.
+    defined = k > core_armed_edge;
+
     // hold the data pins while srs_out_valid is 0
     pins = {srs_out_re, srs_out_rxport, srs_out_user, srs_out_carrier, srs_out_eop, srs_out_sop};
     if (srs_out_valid) srs_forwarded = srs_forwarded + 1;
@@ -379,7 +393,7 @@ module tpmi_tb;
     srs_out_last = pins;
 
     // take words in from the west
-    if (before_in_valid && before_in_ready) begin
+    if (defined && before_in_valid && before_in_ready) begin
       assert (upstream_offer)
         else fail("rpt_in transfer without a word offered");
       flight_data.push_back(before_in_data);
@@ -395,7 +409,7 @@ module tpmi_tb;
     end
 
     // words leaving to the east
-    if (before_out_valid && before_out_ready) begin
+    if (defined && before_out_valid && before_out_ready) begin
       word = before_out_data;
       if (word[63]) begin
         if (flight_data.size() == 0) begin
@@ -477,6 +491,7 @@ module tpmi_tb;
     longint m;
     bit sampled;
     longint write_edge;
+    bit defined;
     m = axi_edge;
 
     // follow the AXI reset
@@ -493,8 +508,11 @@ module tpmi_tb;
     axi_reset_last = sampled;
     if (!axi_armed) return;
 
+    // take no handshake at axi edge E+3 of the first reset, for the same reason
+    defined = m > axi_armed_edge;
+
     // address and data handshakes
-    if (before_awvalid && before_awready) begin
+    if (defined && before_awvalid && before_awready) begin
       if (verbose) note($sformatf("axi edge %0d: write address %h", m, write_addr[aw_next]));
       write_aw_edge[aw_next] = m;
       if (write_first[aw_next]) begin
@@ -505,7 +523,7 @@ module tpmi_tb;
       aw_next = aw_next + 1;
       aw_on = 1'b0;
     end
-    if (before_wvalid && before_wready) begin
+    if (defined && before_wvalid && before_wready) begin
       if (verbose) note($sformatf("axi edge %0d: write data %h strobe %b", m, write_data[w_next], write_strb[w_next]));
       write_w_edge[w_next] = m;
       if (write_first[w_next]) begin
@@ -515,7 +533,7 @@ module tpmi_tb;
       w_next = w_next + 1;
       w_on = 1'b0;
     end
-    if (before_arvalid && before_arready) begin
+    if (defined && before_arvalid && before_arready) begin
       if (verbose) note($sformatf("axi edge %0d: read address %h", m, read_addr[ar_next]));
       read_ar_edge[ar_next] = m;
       if (read_first[ar_next]) begin
@@ -528,7 +546,7 @@ module tpmi_tb;
     end
 
     // write responses
-    if (before_bvalid && before_bready) begin
+    if (defined && before_bvalid && before_bready) begin
       if (verbose) note($sformatf("axi edge %0d: write response %b", m, before_bresp));
       if (b_next >= aw_next || b_next >= w_next) begin
         fail("write response without a write taken");
@@ -542,7 +560,7 @@ module tpmi_tb;
     end
 
     // read responses
-    if (before_rvalid && before_rready) begin
+    if (defined && before_rvalid && before_rready) begin
       if (verbose) note($sformatf("axi edge %0d: read data %h", m, before_rdata));
       if (r_next >= ar_next) begin
         fail("read response without a read taken");
