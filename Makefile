@@ -2,6 +2,11 @@
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
+
+# Remove a target whose recipe failed, so that a broken session never
+# leaves an output that looks up to date
+.DELETE_ON_ERROR:
+
 FLOW_HOME ?= /opt/orfs/flow
 
 BUILD ?= build/flow
@@ -48,12 +53,8 @@ place: $(BUILD)/4_place.odb
 $(BUILD)/4_place.odb: $(BUILD)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl
 	BUILD_DIR=$(BUILD) $(PNR_CMD) flow/place.tcl 2>&1 | tee $(BUILD)/4_place.log
 
-# Layout picture of the placed design
+# OpenROAD for extraction
 OPENROAD ?= openroad
-picture: $(BUILD)/4_place.png
-
-$(BUILD)/4_place.png: $(BUILD)/4_place.odb flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/4_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl 2>&1 | tail -3
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/4_place.odb
@@ -134,21 +135,43 @@ $(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/gds.py
 # corner, netlist and constraints. Each corner is timed in a session of its
 # own.
 VIEW_CORNERS = ss tt ff
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/tpmi_$(corner).lib) $(BUILD)/views/tpmi.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/tpmi_$(corner).lib) $(BUILD)/views/tpmi_shift.sdc $(BUILD)/views/tpmi.gds
 
 $(BUILD)/views/tpmi_%.lib: $(BUILD)/8_final.odb flow/views.tcl flow/corners.tcl flow/common.tcl $(FUNC_SDC) $(VIEW_TIMING_TCL)
 	@mkdir -p $(@D)
-	BUILD_DIR=$(BUILD) CORNER=$* $(PNR_CMD) flow/views.tcl 2>&1 | tee $(BUILD)/views/tpmi_$*.log
+	BUILD_DIR=$(BUILD) CORNER=$* VIEW_MODE=func $(PNR_CMD) flow/views.tcl 2>&1 | tee $(BUILD)/views/tpmi_$*.log
+
+# Shift constraints, in a session of their own at SS
+$(BUILD)/views/tpmi_shift.sdc: $(BUILD)/8_final.odb flow/views.tcl flow/corners.tcl flow/common.tcl $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	BUILD_DIR=$(BUILD) CORNER=ss VIEW_MODE=shift $(PNR_CMD) flow/views.tcl 2>&1 | tee $(BUILD)/views/tpmi_shift.log
 
 $(BUILD)/views/tpmi.gds: $(BUILD)/8_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Layout picture of the routed design for the README
-routed-picture: runs/tpmi_routed.png
+# Copy the LEF abstract and the Liberty views into views/ for a commit.
+# Sign-off holds the copies equal to the ones make views builds.
+COMMITTED_VIEWS = tpmi.lef $(foreach corner,$(VIEW_CORNERS),tpmi_$(corner).lib)
+VIEWS_DIR ?= views
+update-views:
+	@for view in $(COMMITTED_VIEWS); do \
+	  if [ ! -s $(BUILD)/views/$$view ]; then echo "update-views: FAIL no $(BUILD)/views/$$view, run make views first"; exit 1; fi; \
+	  if [ ! $(BUILD)/views/$$view -nt $(BUILD)/8_final.odb ]; then echo "update-views: FAIL $(BUILD)/views/$$view is older than the layout"; exit 1; fi; \
+	done
+	@for view in $(COMMITTED_VIEWS); do \
+	  cp $(BUILD)/views/$$view $(VIEWS_DIR)/$$view || exit 1; \
+	  echo "update-views: $(VIEWS_DIR)/$$view"; \
+	done
 
-runs/tpmi_routed.png: $(BUILD)/8_final.odb flow/routed_picture.tcl
-	PICTURE_DEF=$(BUILD)/8_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/routed_picture.tcl 2>&1 | tail -3
+# Layout picture of the final layout for the README. It reads the DEF as
+# it stands, so that drawing it never reruns the flow.
+layout-picture: runs/tpmi_layout.png
+picture: layout-picture
+
+runs/tpmi_layout.png: $(BUILD)/8_final.def flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py --def $< \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) -o $@
 
 # Sign-off of the final layout, one whole run at a time, then the own
 # checks of what sign-off does not measure
@@ -158,7 +181,7 @@ signoff: $(BUILD)/8_final.gds views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-.PHONY: cts route eco finish gds views routed-picture signoff
+.PHONY: cts route eco finish gds views update-views layout-picture signoff
 
 # Own checks
 # Each one reads the stage named by CHECK_STAGE and ends with a verdict line.

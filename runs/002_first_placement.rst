@@ -51,4 +51,5 @@ flow's own estimate of static drop with every M9 strap as a source was
 1.28% on VDD and 1.36% on VSS; sign-off's figure comes with the routed
 design.
 
-.. image:: tpmi_placed.png
+The placement picture of this run is no longer kept. ``tpmi_layout.png``
+shows the final layout.

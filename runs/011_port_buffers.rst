@@ -95,5 +95,5 @@ Every own check passes on this layout: the scan flush (8 of 8 chains),
 the four-state reset check on the RTL and the netlist (0 unknown control
 samples), SLVT 5.6% of cells, ``core_clk`` insertion 298.5 ps and skew
 43.8 ps at SS, idle power 3.7% of full load, the Liberty views (1,527 of
-1,527 arcs within 3%) and the floorplan check (8 items). The layout
-picture ``runs/tpmi_routed.png`` is of this layout.
+1,527 arcs within 3%) and the floorplan check (8 items). The routed
+picture of this layout is no longer kept.

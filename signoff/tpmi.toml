@@ -14,6 +14,14 @@ sdc = ["flow/tpmi_func.sdc"]
 name = "shift"
 sdc = ["flow/tpmi_shift.sdc"]
 
+[[rebuilt]]
+committed = "views/tpmi.lef"
+built = "build/flow/views/tpmi.lef"
+
+[[rebuilt]]
+committed = "views/tpmi_*.lib"
+built = "build/flow/views/tpmi_*.lib"
+
 [[macro]]
 name = "fakeram_256x128"
 
