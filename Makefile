@@ -198,9 +198,9 @@ TT_LIB_FILES = $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
 SPEF_SS ?= $(CHECK_SPEF)
 SPEF_TT ?= $(CHECK_SPEF)
 SPEF_FF ?= $(CHECK_SPEF)
-OWN_CHECKS = check-scan check-xreset check-slvt check-clocks check-idle-power check-liberty
+OWN_CHECKS = check-scan check-xreset check-slvt check-clocks check-idle-power check-liberty check-macro-hold
 
-.PHONY: own-checks $(OWN_CHECKS) test-scripts
+.PHONY: own-checks $(OWN_CHECKS) worst-paths test-scripts
 
 own-checks:
 	@mkdir -p $(CHECK_DIR)
@@ -237,6 +237,20 @@ check-clocks:
 	@DESIGN=$(CHECK_DEF) LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" SDC_FILE=$(FUNC_SDC) \
 	  WORK_DIR=$(CHECK_DIR)/clocks LIBS_SS="$(SLOW_LIB_FILES)" LIBS_TT="$(TT_LIB_FILES)" LIBS_FF="$(FAST_LIB_FILES)" \
 	  SPEF_SS=$(SPEF_SS) SPEF_TT=$(SPEF_TT) SPEF_FF=$(SPEF_FF) tclsh scripts/clock_tree.tcl
+
+# Hold margin at the macro inputs at SS and FF, in both modes
+MACRO_HOLD = DESIGN=$(CHECK_DEF) LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+  SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) WORK_DIR=$(CHECK_DIR)/macro_hold \
+  LIBS_SS="$(SLOW_LIB_FILES)" LIBS_FF="$(FAST_LIB_FILES)" SPEF_SS=$(SPEF_SS) SPEF_FF=$(SPEF_FF) \
+  MARGIN_PS=$(MACRO_HOLD_MARGIN_PS) THREADS=$(CHECK_THREADS) tclsh scripts/macro_hold.tcl
+check-macro-hold:
+	@$(MACRO_HOLD)
+
+# Five worst setup paths at SS and hold paths at FF, from the sessions of
+# check-macro-hold, which run again only when an input is newer
+worst-paths:
+	@REUSE_SESSIONS=1 SESSIONS_ONLY=1 $(MACRO_HOLD)
+	@python3 scripts/worst_paths.py $(CHECK_DIR)/macro_hold
 
 # Idle against full-load standard-cell power, from the workload run on the netlist
 check-idle-power:

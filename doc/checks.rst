@@ -2,7 +2,7 @@ Own checks
 ==========
 
 The sign-off command judges timing, power, the grid, the decks and the
-bench, but several targets of the block are outside its reach. Six short
+bench, but several targets of the block are outside its reach. Seven short
 scripts in ``scripts/`` measure them on the layout and the RTL. Each one
 prints its progress and ends with one verdict line of the form
 ``check-NAME: PASS figure`` or ``check-NAME: FAIL figure``, and exits 1 on a
@@ -42,11 +42,16 @@ figure.
      - ``liberty_compare.py``
      - Boundary arcs of the SS, TT and FF views against flat timing
      - 3%, or 1 ps
+   * - ``check-macro-hold``
+     - ``macro_hold.tcl``
+     - Hold slack at the SRAM and register-file inputs, at SS and FF in
+       both modes
+     - 5 ps
 
 Running the checks
 ------------------
 
-Run all six with ``make own-checks``, which prints every verdict again at
+Run all seven with ``make own-checks``, which prints every verdict again at
 the end, or run one target at a time. The checks read the final layout by
 default, and ``check-liberty`` reads the views with the netlist and SPEF
 written beside them in ``build/flow/views``. Point the others at another
@@ -204,6 +209,83 @@ An arc that only one of the two designs has fails. The views' clock-tree,
 pulse-width and period arcs are not compared, and neither are other input
 slews or output loads.
 
+Hold margin at the macros
+-------------------------
+
+The timing views of the SRAMs and register files (``fakeram_256x128`` and
+``fakeregfile_64x64``) are typical-only, so the block keeps a hold margin
+on every path that ends at a macro input. ``check-macro-hold`` runs
+``macro_hold.tcl`` under ``tclsh``, which starts one OpenROAD session for
+each mode and corner: ``func`` and ``shift``, at SS and at FF. The
+sessions run side by side, as many as ``CHECK_THREADS`` allows, and take
+about 5 minutes together on the final layout with four threads. Each one
+reads the DEF, the corner's Liberty, the mode's constraints and the SPEF,
+propagates the clocks after the constraints as sign-off does, and keeps the
+derates of the constraints. It stops when a driver of a loaded net has no
+parasitics.
+
+The macro inputs are the data, address, mask and enable pins of the four
+SRAMs and both register files. Their clock pins start paths and are not
+judged. An input that no path reaches, such as a tied address bit, has no
+slack and is not counted. Each session prints one line of slacks in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Column
+     - Paths
+   * - ``hold macro``
+     - Hold of the paths that end at a macro input
+   * - ``hold other``
+     - Hold of the paths that end anywhere else
+   * - ``setup into``
+     - Setup of the paths that end at a macro input
+   * - ``setup from``
+     - Setup of the paths that start at a macro output, from the macro's
+       clock
+   * - ``setup other``
+     - Setup of the paths that neither start nor end at a macro
+   * - ``under``
+     - Macro inputs with hold slack under the margin, of those timed
+
+The check passes when every macro input in every session has a hold slack
+of at least ``MACRO_HOLD_MARGIN_PS`` (5 ps, in ``flow/settings.mk``). Only
+the hold at the macro inputs is judged. The other columns are there for
+comparison with sign-off's figures.
+
+Note that OpenROAD disables the rising ``CLK`` to ``GCLK`` arc of an
+integrated clock gate whose ``SE`` pin is held at 1, so in shift mode no
+register or macro behind a gate would see the rising edge, and no path
+would end at a macro input. The sessions therefore set every such ``SE``
+pin to logic don't-care after reading the constraints. The gate is
+transparent in shift mode, and the arc is timed as it is in silicon. The
+setup and hold checks of ``SE`` itself are then timed in shift mode too,
+and can show in the ``other`` columns.
+
+Worst paths
+~~~~~~~~~~~
+
+``make worst-paths`` prints the five worst setup paths at SS and the five
+worst hold paths at FF, over both modes, for run records. It reads the
+reports that the sessions of ``check-macro-hold`` write to
+``CHECK_DIR/macro_hold`` and runs a session again only when one of its
+inputs, or the script, is newer than its result. It has no verdict, but it
+exits 1 when a session did not finish or a report can't be read.
+
+Each row gives the mode, the startpoint, the endpoint pin, the slack and
+what limits the path:
+
+* For setup, the number of cells between the launching register and the
+  endpoint, and the largest stage with its cell and delay (a stage is a
+  cell with the wire that drives its input, and the launching register's
+  clock-to-output counts as one). Where the clock skew, launch latency less
+  capture latency, is larger than that stage, the skew is given instead.
+* For hold, the endpoint's library hold time, the clock skew (capture
+  latency less launch latency) and the data path delay from the launching
+  clock pin. The slack is the data path delay less the skew, the hold time
+  and the hold uncertainty, plus the clock reconvergence credit.
+
 Last results
 ------------
 
@@ -244,6 +326,16 @@ The figures below come from the final layout built from commit 15f017d
    * - ``check-liberty``
      - 1,527 of 1,527 arcs within the limit at SS, TT and FF
      - PASS
+   * - ``check-macro-hold``
+     - Worst hold at a macro input +1.0 ps at FF in both modes
+       (``u_chbuf.g_sram[0].u_sram.u_macro/wd_in[24]``), and 26 of the 618
+       timed inputs under 5 ps. At SS the worst is +53.0 ps.
+     - FAIL
+
+Sign-off judges hold against zero, so the layout that it passed keeps less
+than the 5 ps margin at these inputs. The other columns of the macro hold
+check agree with sign-off's timer on the same layout: hold +2.0 ps at SS
+and +1.0 ps at FF, and setup +39.9 ps at SS in ``func``.
 
 On the layout of run 010 the Liberty check found 134 setup arcs more
 pessimistic in the views than flat, by up to 10.2 ps. The views now time
@@ -287,3 +379,9 @@ of passed and failed cases. The four-state test takes the simulator from
    * - ``liberty``
      - A view written from the small block, an output arc 10% slow, an
        input without its arcs, no view, derates that the view lacks
+   * - ``macro_hold``
+     - A small block with an SRAM behind a clock gate whose inputs keep
+       8.7 ps of hold at FF, a 20 ps margin, 3 fF on the SRAM's clock net
+       (4.1 ps), parasitics without the write-data net, no parasitics, and
+       the worst-path tables of the first run and of a run without one
+       session

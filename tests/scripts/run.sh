@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 work=${WORK_DIR:-build/checks/tests}
-tests=(slvt scan xreset clocks power liberty)
+tests=(slvt scan xreset clocks power liberty macro_hold)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
