@@ -66,3 +66,7 @@ equiv: $(BUILD)/4_place.odb
 
 # Four-state simulation of the reset check
 SIM_CMD = $(SIM) sim --seed 1
+
+# Bench runs of make bench-random-start: the bench's time unit, and a
+# two-state start of the design from random flop values, numbered by {seed}
+SIM_RANDOM_START = --timescale 1ns/1ps --two-state=random:{seed} --two-state-module tpmi
