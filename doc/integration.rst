@@ -2,51 +2,440 @@ Integration notes
 =================
 
 Faience-TPMI is placed eight times in a row from west to east, one copy for
-each 100 MHz carrier. Each copy's east pins lie at the y offsets of its west
-pins, so abutted copies connect without routing. This page lists what the
-SoC must provide around the row.
+each 100 MHz carrier. The copies abut, and each east pin meets the west pin
+of the same signal in the next copy, so the SRS stream and the report chain
+pass from copy to copy without routing. This page tells you how to place and
+connect the row and what the SoC must provide around it. The hand-off views
+listed at the end are the exact source of every shape and arc.
 
-Row
----
+Measured figures on this page come from run 011 (Port buffers and the timing
+views), whose layout was built from commit 15f017d, and a later run will
+replace them. Sizes, pin offsets and strap positions are fixed by the
+floorplan and are taken from the LEF abstract ``tpmi.lef``.
+
+Placing the row
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Macro width x height (LEF ``SIZE``)
+     - 287.55 x 145.26 um
+   * - Row pitch, copies abutted
+     - 287.55 um
+   * - Origin
+     - Lower-left corner of the outline
+   * - Orientation
+     - R0 for every copy
+   * - Outline in placement sites
+     - 5,325 sites of 0.054 um by 538 rows of 0.27 um
+
+Place copy k (0 to 7, west to east) with its origin at (x0 + 287.55 k, y0).
+Every copy keeps R0. A copy mirrored about the y axis would put its west
+pins on the east edge, and one mirrored about the x axis would move its
+pins off its neighbours' offsets. The LEF declares no symmetry, so the
+abstract allows R0 alone. The width is a whole number of placement sites,
+so when the first copy sits on the site grid, all of them do.
+
+Copies abut with no gap. The abstract obstructs M1 to M9 over the whole
+outline, and the obstructions stop at the outline. On the layout of
+run 011, the only shapes within 0.1 um of the west and east edges are the
+signal pins themselves, 0.2 um deep, so abutted copies touch only where an
+east pin meets its partner on the same layer. The north edge holds no pin
+and no shape within 0.1 um of it.
+
+Pins
+----
+
+``tpmi.lef`` holds 347 signal pins and the two supply pins. Offsets below
+are pin centres in um from the origin, along y on the west and east edges
+and along x on the south edge. Bus bits run in index order from the first
+offset to the last, and consecutive pins alternate between two layers. On
+the west and east edges they lie 0.556 and 0.596 um apart in turn, and on
+the south edge 0.564 and 0.588 um, so pins on one layer repeat every
+1.152 um. Pins on M4 and M5 are 0.024 um wide, pins on M6 and M7 0.032 um.
+Take exact shapes from the LEF.
+
+West edge
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 26 30
+
+   * - Pins
+     - Dir
+     - Layer
+     - Offset (um)
+   * - ``srs_in_carrier[2:0]``
+     - in
+     - M4 even, M6 odd
+     - 40.956 to 42.108
+   * - ``srs_in_eop``
+     - in
+     - M6
+     - 42.704
+   * - ``srs_in_re[31:0]``
+     - in
+     - M4 even, M6 odd
+     - 43.260 to 61.136
+   * - ``srs_in_rxport[1:0]``
+     - in
+     - M4 even, M6 odd
+     - 61.692 to 62.288
+   * - ``srs_in_sop``
+     - in
+     - M4
+     - 62.844
+   * - ``srs_in_user[3:0]``
+     - in
+     - M6 even, M4 odd
+     - 63.440 to 65.148
+   * - ``srs_in_valid``
+     - in
+     - M6
+     - 65.744
+   * - ``rpt_in_data[63:0]``
+     - in
+     - M4 even, M6 odd
+     - 66.300 to 102.608
+   * - ``rpt_in_ready``
+     - out
+     - M4
+     - 103.164
+   * - ``rpt_in_valid``
+     - in
+     - M6
+     - 103.760
+
+East edge
+~~~~~~~~~
+
+Each east pin lies at its west partner's offset, on the same layer and with
+the same width. ``rpt_out_ready`` pairs with ``rpt_in_ready``. The
+floorplan check (``make check-floorplan``) fails when an east pin is not
+level with its partner or lies on another layer, and all 110 pairs in
+``tpmi.lef`` were compared as well and found level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 26 30
+
+   * - Pins
+     - Dir
+     - Layer
+     - Offset (um)
+   * - ``srs_out_carrier[2:0]``
+     - out
+     - M4 even, M6 odd
+     - 40.956 to 42.108
+   * - ``srs_out_eop``
+     - out
+     - M6
+     - 42.704
+   * - ``srs_out_re[31:0]``
+     - out
+     - M4 even, M6 odd
+     - 43.260 to 61.136
+   * - ``srs_out_rxport[1:0]``
+     - out
+     - M4 even, M6 odd
+     - 61.692 to 62.288
+   * - ``srs_out_sop``
+     - out
+     - M4
+     - 62.844
+   * - ``srs_out_user[3:0]``
+     - out
+     - M6 even, M4 odd
+     - 63.440 to 65.148
+   * - ``srs_out_valid``
+     - out
+     - M6
+     - 65.744
+   * - ``rpt_out_data[63:0]``
+     - out
+     - M4 even, M6 odd
+     - 66.300 to 102.608
+   * - ``rpt_out_ready``
+     - in
+     - M4
+     - 103.164
+   * - ``rpt_out_valid``
+     - out
+     - M6
+     - 103.760
+
+South edge
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 26 30
+
+   * - Pins
+     - Dir
+     - Layer
+     - Offset (um)
+   * - ``s_axi_araddr[11:0]``
+     - in
+     - M5 even, M7 odd
+     - 80.412 to 86.736
+   * - ``s_axi_arready``
+     - out
+     - M5
+     - 87.324
+   * - ``s_axi_arvalid``
+     - in
+     - M7
+     - 87.888
+   * - ``s_axi_awaddr[11:0]``
+     - in
+     - M5 even, M7 odd
+     - 88.476 to 94.800
+   * - ``s_axi_awready``
+     - out
+     - M5
+     - 95.388
+   * - ``s_axi_awvalid``
+     - in
+     - M7
+     - 95.952
+   * - ``s_axi_bready``
+     - in
+     - M5
+     - 96.540
+   * - ``s_axi_bresp[1:0]``
+     - out
+     - M7 even, M5 odd
+     - 97.104 to 97.692
+   * - ``s_axi_bvalid``
+     - out
+     - M7
+     - 98.256
+   * - ``s_axi_rdata[31:0]``
+     - out
+     - M5 even, M7 odd
+     - 98.844 to 116.688
+   * - ``s_axi_rready``
+     - in
+     - M5
+     - 117.276
+   * - ``s_axi_rresp[1:0]``
+     - out
+     - M7 even, M5 odd
+     - 117.840 to 118.428
+   * - ``s_axi_rvalid``
+     - out
+     - M7
+     - 118.992
+   * - ``s_axi_wdata[31:0]``
+     - in
+     - M5 even, M7 odd
+     - 119.580 to 137.424
+   * - ``s_axi_wready``
+     - out
+     - M5
+     - 138.012
+   * - ``s_axi_wstrb[3:0]``
+     - in
+     - M7 even, M5 odd
+     - 138.576 to 140.316
+   * - ``s_axi_wvalid``
+     - in
+     - M7
+     - 140.880
+   * - ``axi_rst_n``
+     - in
+     - M5
+     - 141.468
+   * - ``axi_clk``
+     - in
+     - M7
+     - 142.608
+   * - ``core_clk``
+     - in
+     - M7
+     - 143.760
+   * - ``core_rst_n``
+     - in
+     - M5
+     - 146.076
+   * - ``scan_en``
+     - in
+     - M7
+     - 146.640
+   * - ``scan_in[7:0]``
+     - in
+     - M5 even, M7 odd
+     - 147.228 to 151.248
+   * - ``scan_out[7:0]``
+     - out
+     - M5 even, M7 odd
+     - 151.836 to 155.856
+
+No pin lies on the north edge.
+
+Connecting the row
+------------------
 
 * Drive ``srs_in_*`` and ``rpt_in_*`` of the westmost copy from the SRS
   distribution and the report source, and take ``srs_out_*`` and
   ``rpt_out_*`` of the eastmost copy to the consumer. Tie ``rpt_in_valid``
-  of the westmost copy low if no reports enter there.
-* Each chain passes a copy in exactly 3 cycles when not stalled, so the SRS
-  stream reaches the eighth copy 21 cycles after the first and a report
-  from the first copy leaves the row 24 cycles after it enters its east
-  stage.
+  of the westmost copy low if no reports enter there, and tie
+  ``rpt_out_ready`` of the eastmost copy high if the consumer never stalls.
+* Each chain passes a copy in 3 cycles when not stalled, so the SRS stream
+  reaches the eighth copy 21 cycles after the first, and a report that
+  leaves the first copy crosses the seven copies east of it in 21 cycles.
 * Give each copy its own carrier number in ``CTRL`` before enabling its
   users. Copies are identical otherwise.
+* Connect the AXI4-Lite slave, clocks, resets and scan ports of each copy
+  on the south edge.
 
-Clocks and resets
------------------
+Clocks
+------
 
-* ``core_clk`` (1.0 GHz) and ``axi_clk`` (500 MHz) come from one source;
-  each rising edge of ``axi_clk`` must coincide with a rising edge of
-  ``core_clk``. Paths between the two are timed as ordinary paths, with no
-  synchronizer.
-* Balance the chip trunk to the block's insertion delay, which is at most
-  350 ps at every corner; ``axi_clk`` is balanced to ``core_clk`` inside the
-  block.
+``core_clk`` (1.0 GHz) and ``axi_clk`` (500 MHz) come from one source.
+Each rising edge of ``axi_clk`` must coincide with a rising edge of
+``core_clk`` at the pins, because paths between the two clocks are timed
+as ordinary paths, with no synchronizer.
+
+Balance the chip trunk so that ``core_clk`` reaches the pin of every copy
+at the same time, and budget for the insertion delay below behind each pin.
+The Liberty views carry the insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of each clock pin. In run 011,
+``make check-clocks`` took rising arrivals at nominal delay over all 22,769
+``core_clk`` sinks, the 8 macro clock pins included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk``, run 011
+     - SS
+     - TT
+     - FF
+     - Limit
+   * - Insertion, latest sink
+     - 298.5 ps
+     - 222.6 ps
+     - 182.5 ps
+     - 350 ps
+   * - Earliest sink
+     - 254.7 ps
+     - 182.1 ps
+     - 141.9 ps
+     -
+   * - Skew
+     - 43.8 ps
+     - 40.5 ps
+     - 40.7 ps
+     - 80 ps
+
+Sign-off measured a ``core_clk`` skew of 38.1 ps in run 011.
+
+Inside the block, ``axi_clk`` is balanced to ``core_clk``. Sign-off's mean
+arrivals in run 011 were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean arrival, run 011
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 268.1 ps
+     - 199.5 ps
+     - 162.4 ps
+   * - ``axi_clk``
+     - 276.8 ps
+     - 202.9 ps
+     - 160.9 ps
+
+Drive both clock pins of a copy with the same delay from the common source.
+Skew between the two pins adds directly to the paths between the clocks,
+which the Liberty views time.
+
+Resets
+------
+
 * Drive ``core_rst_n`` of the eight copies from one source, so that they
   enter and leave reset in the same cycle. A copy held in reset alone cuts
-  both chains: its neighbours see broken runs, which they drop and count,
-  and reports in its skid buffers are lost.
-* Hold each reset low for at least 4 edges of its clock. The register
-  counts of the Resets section of the interface page apply.
+  both chains. Its neighbours then see broken runs, which they drop and
+  count, and reports in its skid buffers are lost.
+* Hold each reset low for at least 4 edges of its clock. The interface
+  page, section Resets, gives the edges at which each domain enters and
+  leaves reset.
 
 Power
 -----
 
-The block's supply pins are its VDD and VSS straps on M9. Connect the SoC
-grid to every strap. The block's own static drop at those pins is recorded
-in runs/, and the SoC grid's drop adds to it within the 3% budget of each
-rail.
+The block's supply pins are its M9 straps, which run north to south over
+the whole core. Each VSS strap has a VDD strap 1 um east of it, and the
+pairs repeat every 12.96 um, with one pair centred on the register files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width
+     - West edges (um)
+     - Extent in y (um)
+   * - VSS
+     - M9
+     - 22
+     - 1.0 um
+     - 5.596 + 12.96 k, k = 0 to 21
+     - 1.040 to 144.220
+   * - VDD
+     - M9
+     - 22
+     - 1.0 um
+     - 7.596 + 12.96 k, k = 0 to 21
+     - 1.071 to 144.189
+
+Six VSS straps end at y = 144.189 um. The LEF gives every strap exactly.
+
+The abstract obstructs M1 to M9 over the whole outline, so the SoC can
+route neither signals nor its grid over the block below M9. Reach the
+straps from the layer above M9 (Pad in the ASAP7 technology LEF) with V9
+vias, and connect every one of the 44 straps. Signals inside the block use
+M1 to M7, and M8 is used only over the SRAMs.
+
+The static drop budget of each rail is 3% of the 0.7 V supply, and the
+SoC grid's drop adds to the block's own. Sign-off measured the block's
+drop with every M9 strap held at the supply along its whole length, at TT
+with the workload's power of 54.2 mW per copy (run 011). The worst point
+lies at the register file ``u_score.g_bank[0]``. The SoC grid must hold
+each strap within the remainder, along the strap as well as at the point
+where it is fed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Budget
+     - Block, run 011
+     - Left for the SoC grid, run 011
+   * - VDD
+     - 3% (21 mV)
+     - 1.86% (13.0 mV)
+     - 1.14% (8.0 mV)
+   * - VSS
+     - 3% (21 mV)
+     - 1.77% (12.4 mV)
+     - 1.23% (8.6 mV)
 
 Timing budgets
 --------------
+
+The constraints give the SoC the part of each path outside the block.
+Budgets count from the clock's arrival at a register near the block's mean
+arrival.
 
 .. list-table::
    :header-rows: 1
@@ -55,16 +444,131 @@ Timing budgets
      - Budget outside the block
    * - West and east chains
      - 350 ps on ``core_clk``, input and output
-   * - AXI4-Lite
+   * - AXI4-Lite and ``axi_rst_n``
      - 1.1 ns on ``axi_clk``, input and output
    * - ``core_rst_n``
      - 500 ps on ``core_clk``
-   * - Scan, in shift mode
+   * - Scan, in functional mode
+     - 350 ps, chain 7 on ``axi_clk`` and chains 0 to 6 on ``core_clk``
+   * - Every port, in shift mode
      - 2.0 ns of the 5 ns shift clock
+
+The budgets assume that a ``BUFx4`` (RVT) drives each input, that each
+chain output carries 4 fF and that each AXI and scan output carries 10 fF.
+A chain input presents at most 0.73 fF to its neighbour's output (run 011).
 
 Test
 ----
 
-``scan_en`` selects shift for all 8 chains. Chain 7 holds the ``axi_clk``
-domain and chains 0 to 6 the ``core_clk`` domain, so shift both clocks
-together. Chains invert between flops.
+Every flop of the block sits on one of 8 scan chains, and each chain has
+its own ``scan_in`` and ``scan_out`` bit. ``scan_en`` selects shift for all
+chains. Chain 7 holds the ``axi_clk`` domain and chains 0 to 6 the
+``core_clk`` domain, so shift both clocks together.
+
+Every scan flop passes its bit on inverted, so a chain of odd length
+returns its pattern inverted at ``scan_out`` and a chain of even length
+returns it true.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops, run 011
+     - At ``scan_out``
+   * - 0, 2, 4
+     - ``core_clk``
+     - 3,251 each
+     - Inverted
+   * - 1, 3, 5, 6
+     - ``core_clk``
+     - 3,252 each
+     - True
+   * - 7
+     - ``axi_clk``
+     - 1,609
+     - Inverted
+
+The two modes have their own constraints, and ``scan_en`` is held constant
+in each by case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - ``scan_en``
+     - ``core_clk``
+     - ``axi_clk``
+   * - Functional
+     - ``tpmi_func.sdc``
+     - 0
+     - 1.000 ns
+     - 2.000 ns
+   * - Shift
+     - ``tpmi_shift.sdc``
+     - 1
+     - 5.000 ns
+     - 5.000 ns, in phase
+
+``scan_out[7:0]`` is held low while ``scan_en`` is 0. Both modes take
+30 ps of setup and 10 ps of hold uncertainty.
+
+Views
+-----
+
+``make views`` writes the hand-off views to ``build/flow/views``. The LEF
+abstract and the three Liberty files are also committed under ``views/``,
+and ``make update-views`` copies them there from a new build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``tpmi.gds``
+     - Layout, merged with the standard cells' own layouts
+   * - ``tpmi.lef``
+     - Abstract with outline, pins, supply straps and obstructions
+   * - ``tpmi_ss.lib``, ``tpmi_tt.lib``, ``tpmi_ff.lib``
+     - Timing models at SS, TT and FF
+   * - ``tpmi.v``
+     - Netlist, without taps and fillers
+   * - ``tpmi_ss.spef``, ``tpmi_tt.spef``, ``tpmi_ff.spef``
+     - Parasitics of the routed layout for each corner
+   * - ``tpmi_func.sdc``, ``tpmi_shift.sdc``
+     - Constraints of the functional and shift modes, which read no other
+       file
+
+The Liberty corners are those of the ASAP7 standard-cell libraries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corner
+     - Voltage
+     - Temperature
+   * - ``tpmi_ss.lib``
+     - SS
+     - 0.63 V
+     - 100 C
+   * - ``tpmi_tt.lib``
+     - TT
+     - 0.70 V
+     - 25 C
+   * - ``tpmi_ff.lib``
+     - FF
+     - 0.77 V
+     - 0 C
+
+ASAP7 has one set of extraction rules, so the three SPEF files hold the
+same parasitics. The GDS holds the four SRAMs and two register files as
+empty cells, because the kit gives them no layout.
+
+The Liberty models time the functional mode. Time the shift mode from
+``tpmi_shift.sdc`` with the netlist and SPEF. Paths through the SRAMs and
+register files rest on the macros' typical-only timing views, derated by
+10% each way, and are estimates. On the layout of
+run 011, ``make check-liberty`` found all 1,527 boundary arcs of the three
+views within 3% of flat timing (or within 1 ps where 3% is less).

@@ -1,0 +1,110 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 hands Faience-TPMI to chip integration as a signed-off ASAP7
+hard macro. It selects the uplink rank and TPMI for the 16 users of one
+100 MHz carrier at 1.0 GHz, and a SoC abuts eight copies in a row. The
+release layout was built from commit XXXXXXX and signed off in run NNN.
+How to place and connect the row is described in the integration notes.
+
+Delivered views
+---------------
+
+``make views`` writes the views to ``build/flow/views``. The LEF abstract
+and the Liberty files are also committed under ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Layout
+     - ``tpmi.gds``
+   * - Abstract
+     - ``tpmi.lef``
+   * - Timing models, functional mode
+     - ``tpmi_ss.lib``, ``tpmi_tt.lib``, ``tpmi_ff.lib``
+   * - Netlist
+     - ``tpmi.v``
+   * - Parasitics
+     - ``tpmi_ss.spef``, ``tpmi_tt.spef``, ``tpmi_ff.spef``
+   * - Constraints
+     - ``tpmi_func.sdc``, ``tpmi_shift.sdc``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Voltage
+     - Temperature
+   * - SS
+     - 0.63 V
+     - 100 C
+   * - TT
+     - 0.70 V
+     - 25 C
+   * - FF
+     - 0.77 V
+     - 0 C
+
+The corners are those of the ASAP7 standard-cell libraries. The SRAM and
+register-file views of the kit exist at TT alone.
+
+Known limitations
+-----------------
+
+* **Typical-only macro views.** The four SRAMs and two register files have
+  timing views at TT only. Sign-off and the Liberty models derate them by
+  10% each way, and every path through them is an estimate. The GDS holds
+  these macros as empty cells, because the kit gives them no layout.
+* **Sampled DRC.** Each draw of the DRC deck judges 87 of the die's 435
+  windows. Three draws passed on the layout of run 011, and the draws may
+  overlap, so part of the die has not been judged. Sign-off does not judge
+  markers of 15 rules that stock layouts break as well (52,660 markers in
+  run 011).
+* **Elimination factor precision.** The engines keep the elimination factor
+  M_ik / d_k with 9 fraction bits (plan, section Inverse engines). This
+  costs up to about 0.3 bit of score on badly conditioned rank-3 and rank-4
+  candidates at high SINR, which can change the winner between close
+  candidates.
+* **Size.** The block is about 1.8 times the planned 50,000 cells (88,675
+  cells at the first synthesis, run 001), because each engine keeps about
+  14 candidates in flight. Sign-off holds the synthesized netlist to 1.5
+  times the corrected plan of 100,000 cells, and the layout adds about
+  10,600 cells of clock tree, hold and setup repair to it.
+* **Thin hold between standard cells.** The repairs aim at sign-off's own
+  hold bound on paths between standard cells, so hold at FF is about
+  +1.0 ps after the 10 ps hold uncertainty. Paths into the macros keep a
+  5 ps margin.
+* **Setup out of the macros.** The flow guards setup into the macros
+  against hold padding, but nothing holds the paths from the macro outputs
+  to a figure. They have over 650 ps of slack at SS.
+* **Verification.** The verification page lists the known weaknesses.
+  Reports carry only the winning candidate, so an error in a losing score
+  is seen only where a test channel moves the winner. The testbench misses
+  a loss of pace smaller than about 120 cycles a user. The saturation
+  scenario of the ``arith`` run depends on the candidate issue order and on
+  two engines. The RTL assertions act only in RTL runs, because the
+  gate-level netlists carry none. The channel estimates are compared with a
+  floating-point channel only in the model's end-to-end test.
+
+Rebuilding the release
+----------------------
+
+You need the tools that the Tools page lists under Versions, and the ASAP7
+platform in ``$FLOW_HOME``. From a clean checkout, run:
+
+.. code-block:: sh
+
+   make signoff
+
+It builds the layout from synthesis to the GDS, writes the views, runs the
+whole sign-off and then the project's own checks. To write only the views
+from an existing layout, run ``make views``.
+
+The layout stages run with ``NUM_CORES`` threads, set to 8 in
+``flow/settings.mk``. Keep that value, so that the layout is rebuilt under
+the same conditions as the release run.
