@@ -289,11 +289,12 @@ what limits the path:
 Last results
 ------------
 
-The figures below come from the final layout built from commit 15f017d
-(DEF sha256 ``4cc28191beaa``), the layout that sign-off passed in
-``runs/011_port_buffers.rst``, with the flow's SPEF of that layout.
-``check-liberty`` read the views that ``make views`` wrote from it.
-``check-xreset`` ran with the simulator named in ``tools/README.rst``.
+The figures below come from the final layout of run 012, built by
+``make signoff`` from an empty build at commit 3728df1 (DEF sha256
+``b39d48bc0a27``), with the flow's SPEF of that layout
+(``runs/012_macro_hold_margin.rst``). ``check-liberty`` read the views that
+``make views`` wrote from it. ``check-xreset`` ran with the simulator named
+in ``tools/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -313,29 +314,29 @@ The figures below come from the final layout built from commit 15f017d
      - 0 unknown control samples in 391 cycles after 3 resets
      - PASS
    * - ``check-slvt``
-     - 5.6% of 98,747 cells
+     - 5.5% of 99,296 cells
      - PASS
    * - ``check-clocks``
-     - Insertion and skew 298.5 and 43.8 ps at SS, 222.6 and 40.5 ps at
-       TT, 182.5 and 40.7 ps at FF, over 22,769 sinks with 8 macro pins
+     - Insertion and skew 296.0 and 43.7 ps at SS, 220.8 and 40.3 ps at
+       TT, 180.8 and 40.1 ps at FF, over 22,769 sinks with 8 macro pins
      - PASS
    * - ``check-idle-power``
-     - Idle 0.772 mW is 3.7% of the load window's 21.077 mW. The clock
-       group draws 0.417 mW of the idle figure.
+     - Idle 0.773 mW is 3.7% of the load window's 21.070 mW
      - PASS
    * - ``check-liberty``
      - 1,527 of 1,527 arcs within the limit at SS, TT and FF
      - PASS
    * - ``check-macro-hold``
-     - Worst hold at a macro input +1.0 ps at FF in both modes
-       (``u_chbuf.g_sram[0].u_sram.u_macro/wd_in[24]``), and 26 of the 618
-       timed inputs under 5 ps. At SS the worst is +53.0 ps.
-     - FAIL
+     - Worst hold at a macro input +5.6 ps at FF in both modes
+       (``u_chbuf.g_sram[0].u_sram.u_macro/wd_in[16]``), none of the 618
+       timed inputs under 5 ps. At SS the worst is +57.1 ps.
+     - PASS
 
-Sign-off judges hold against zero, so the layout that it passed keeps less
-than the 5 ps margin at these inputs. The other columns of the macro hold
-check agree with sign-off's timer on the same layout: hold +2.0 ps at SS
-and +1.0 ps at FF, and setup +39.9 ps at SS in ``func``.
+On the layout of run 011, which kept no margin at the macros,
+``check-macro-hold`` failed: +1.0 ps at FF at
+``u_chbuf.g_sram[0].u_sram.u_macro/wd_in[24]``, with 26 of the 618 inputs
+under 5 ps. Its other columns agreed with sign-off's timer on that layout
+within 0.05 ps.
 
 On the layout of run 010 the Liberty check found 134 setup arcs more
 pessimistic in the views than flat, by up to 10.2 ps. The views now time
