@@ -294,7 +294,9 @@ The figures below come from the final layout of run 012, built by
 ``b39d48bc0a27``), with the flow's SPEF of that layout
 (``runs/012_macro_hold_margin.rst``). ``check-liberty`` read the views that
 ``make views`` wrote from it. ``check-xreset`` ran with the simulator named
-in ``tools/README.rst``.
+in ``tools/README.rst``. The release run, run 013, rebuilt the same layout from
+commit 68f45be, and every check gave the same figures
+(``runs/013_release_1_0.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -8,9 +8,8 @@ pass from copy to copy without routing. This page tells you how to place and
 connect the row and what the SoC must provide around it. The hand-off views
 listed at the end are the exact source of every shape and arc.
 
-Measured figures on this page come from run 011 (Port buffers and the timing
-views), whose layout was built from commit 15f017d, and a later run will
-replace them. Sizes, pin offsets and strap positions are fixed by the
+Measured figures on this page come from the release run of 1.0, run 013,
+whose layout was built from commit 68f45be. Sizes, pin offsets and strap positions are fixed by the
 floorplan and are taken from the LEF abstract ``tpmi.lef``.
 
 Placing the row
@@ -40,11 +39,15 @@ abstract allows R0 alone. The width is a whole number of placement sites,
 so when the first copy sits on the site grid, all of them do.
 
 Copies abut with no gap. The abstract obstructs M1 to M9 over the whole
-outline, and the obstructions stop at the outline. On the layout of
-run 011, the only shapes within 0.1 um of the west and east edges are the
-signal pins themselves, 0.2 um deep, so abutted copies touch only where an
-east pin meets its partner on the same layer. The north edge holds no pin
-and no shape within 0.1 um of it.
+outline, and the obstructions stop at the outline. On the release
+layout, the only shapes within 0.1 um of the west and south edges are the
+signal pins themselves, 0.2 um deep. On the east edge, some of the wires
+that reach the east pins come to the edge on the pin's own net, over the
+pin on M4 and M6 and up to 0.054 um from the edge on M5, so abutted copies
+touch only where an east pin meets its partner on the same layer and net.
+One M3 to M5 wire near x = 54.5 um comes within 0.07 um of the north edge,
+more than the minimum spacing of those layers (0.018 to 0.024 um). The
+north edge holds no pin.
 
 Pins
 ----
@@ -305,54 +308,54 @@ as ordinary paths, with no synchronizer.
 Balance the chip trunk so that ``core_clk`` reaches the pin of every copy
 at the same time, and budget for the insertion delay below behind each pin.
 The Liberty views carry the insertion delay as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of each clock pin. In run 011,
+``max_clock_tree_path`` arcs of each clock pin. In run 013,
 ``make check-clocks`` took rising arrivals at nominal delay over all 22,769
 ``core_clk`` sinks, the 8 macro clock pins included.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``core_clk``, run 011
+   * - ``core_clk``, run 013
      - SS
      - TT
      - FF
      - Limit
    * - Insertion, latest sink
-     - 298.5 ps
-     - 222.6 ps
-     - 182.5 ps
+     - 296.0 ps
+     - 220.8 ps
+     - 180.8 ps
      - 350 ps
    * - Earliest sink
-     - 254.7 ps
-     - 182.1 ps
-     - 141.9 ps
+     - 252.3 ps
+     - 180.5 ps
+     - 140.7 ps
      -
    * - Skew
-     - 43.8 ps
-     - 40.5 ps
-     - 40.7 ps
+     - 43.7 ps
+     - 40.3 ps
+     - 40.1 ps
      - 80 ps
 
-Sign-off measured a ``core_clk`` skew of 38.1 ps in run 011.
+Sign-off measured a ``core_clk`` skew of 38.0 ps in run 013.
 
 Inside the block, ``axi_clk`` is balanced to ``core_clk``. Sign-off's mean
-arrivals in run 011 were:
+arrivals in run 013 were:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mean arrival, run 011
+   * - Mean arrival, run 013
      - SS
      - TT
      - FF
    * - ``core_clk``
-     - 268.1 ps
-     - 199.5 ps
-     - 162.4 ps
+     - 266.4 ps
+     - 198.1 ps
+     - 161.3 ps
    * - ``axi_clk``
-     - 276.8 ps
-     - 202.9 ps
-     - 160.9 ps
+     - 274.7 ps
+     - 201.6 ps
+     - 160.0 ps
 
 Drive both clock pins of a copy with the same delay from the common source.
 Skew between the two pins adds directly to the paths between the clocks,
@@ -409,7 +412,7 @@ M1 to M7, and M8 is used only over the SRAMs.
 The static drop budget of each rail is 3% of the 0.7 V supply, and the
 SoC grid's drop adds to the block's own. Sign-off measured the block's
 drop with every M9 strap held at the supply along its whole length, at TT
-with the workload's power of 54.2 mW per copy (run 011). The worst point
+with the workload's power of 54.2 mW per copy (run 013). The worst point
 lies at the register file ``u_score.g_bank[0]``. The SoC grid must hold
 each strap within the remainder, along the strap as well as at the point
 where it is fed.
@@ -419,8 +422,8 @@ where it is fed.
 
    * - Rail
      - Budget
-     - Block, run 011
-     - Left for the SoC grid, run 011
+     - Block, run 013
+     - Left for the SoC grid, run 013
    * - VDD
      - 3% (21 mV)
      - 1.86% (13.0 mV)
@@ -455,7 +458,8 @@ arrival.
 
 The budgets assume that a ``BUFx4`` (RVT) drives each input, that each
 chain output carries 4 fF and that each AXI and scan output carries 10 fF.
-A chain input presents at most 0.73 fF to its neighbour's output (run 011).
+A chain input presents at most 0.83 fF to its neighbour's output in the SS
+view, and 0.91 fF in the FF view (``rpt_in_valid``, run 013).
 
 Test
 ----
@@ -474,7 +478,7 @@ returns it true.
 
    * - Chain
      - Clock
-     - Flops, run 011
+     - Flops
      - At ``scan_out``
    * - 0, 2, 4
      - ``core_clk``
@@ -570,5 +574,5 @@ The Liberty models time the functional mode. Time the shift mode from
 ``tpmi_shift.sdc`` with the netlist and SPEF. Paths through the SRAMs and
 register files rest on the macros' typical-only timing views, derated by
 10% each way, and are estimates. On the layout of
-run 011, ``make check-liberty`` found all 1,527 boundary arcs of the three
+run 013, ``make check-liberty`` found all 1,527 boundary arcs of the three
 views within 3% of flat timing (or within 1 ps where 3% is less).

@@ -7,7 +7,8 @@ Release 1.0
 Release 1.0 hands Faience-TPMI to chip integration as a signed-off ASAP7
 hard macro. It selects the uplink rank and TPMI for the 16 users of one
 100 MHz carrier at 1.0 GHz, and a SoC abuts eight copies in a row. The
-release layout was built from commit XXXXXXX and signed off in run NNN.
+release layout was built from commit 68f45be and signed off in the release
+run, run 013 (``runs/013_release_1_0.rst``).
 How to place and connect the row is described in the integration notes.
 
 Delivered views
@@ -61,10 +62,11 @@ Known limitations
   10% each way, and every path through them is an estimate. The GDS holds
   these macros as empty cells, because the kit gives them no layout.
 * **Sampled DRC.** Each draw of the DRC deck judges 87 of the die's 435
-  windows. Three draws passed on the layout of run 011, and the draws may
-  overlap, so part of the die has not been judged. Sign-off does not judge
-  markers of 15 rules that stock layouts break as well (52,660 markers in
-  run 011).
+  windows. The release layout passed the default draw in runs 012 and
+  013, which judge the same windows, and earlier layouts passed three
+  draws each in runs 010 and 011. Most of the die has not been judged on
+  the release layout. Sign-off does not judge markers of 15 rules that
+  stock layouts break as well (52,710 markers on the release layout).
 * **Elimination factor precision.** The engines keep the elimination factor
   M_ik / d_k with 9 fraction bits (plan, section Inverse engines). This
   costs up to about 0.3 bit of score on badly conditioned rank-3 and rank-4

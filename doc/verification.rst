@@ -77,7 +77,7 @@ vacuous. The proof files are not kept in the repository.
        and bit 30 of its complement is already 1. The first step was
        proved; the second is argued from the code, because the proof with
        the data path did not finish.
-   * - ``tpmi_est_average`` line 213, lane-7 compare inverted
+   * - ``tpmi_est_average`` line 227, lane-7 compare inverted
      - The write address it loads early is read only with a write valid,
        and every lane-7 round follows a round on another lane with the same
        group information, so the value read is the same.

@@ -11,3 +11,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 010_signoff_pass,2026-12-21,82a24b4,sign-off,0.0427,0.000,0.0006,0,0,16511,97594,whole sign-off run on the layout of run 009 with the stale pending rows removed: SIGNOFF PASS with 29 checks passed and 5 not applicable; own checks on the same layout pass except the Liberty comparison (1393 of 1527 arcs within 3%; views more pessimistic on setup)
 011_port_buffers,2026-12-21,15f017d,sign-off,0.0399,0.000,0.0010,0,0,16590,98747,flow again from placement with a buffer beside every signal port kept from repair and the views written without joint-input timing: SIGNOFF PASS with 29 checks passed and 5 not applicable; input pin capacitance at most 0.73 fF (was 23.5); Liberty 1527 of 1527 arcs within 3%; every own check passes
 012_macro_hold_margin,2026-12-21,3728df1,sign-off,0.0380,0.000,0.0010,0,0,16647,99296,whole make signoff from a fresh clone and an empty build: SIGNOFF PASS with 30 checks passed and 4 not applicable (rebuilt views equal); 5 ps hold margin at the macro inputs: +5.6 ps at FF (was +1.0); setup into the macros +662.5 ps at SS (was +652.7); 103 more hold buffers; every own check passes
+013_release_1_0,2026-12-21,68f45be,sign-off,0.0380,0.000,0.0010,0,0,16647,99296,release run of 1.0 from a fresh clone and an empty build: make signoff and signoff run --release both SIGNOFF PASS with 30 checks passed; layout byte-identical to run 012 and views equal to the committed ones; every own check passes
