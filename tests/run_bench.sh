@@ -50,17 +50,18 @@ passed=0
 failed=0
 for test in "${tests[@]}"; do
   log="$build_dir/run.$test.log"
-  start=$(date +%s.%N)
+  start=$(date +%s%N)
   timeout 300 "$build_dir/obj/tpmi_tb" +verilator+seed+1 "+test=$test" +period_ns=1 > "$log" 2>&1
   code=$?
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  milliseconds=$((($(date +%s%N) - start) / 1000000))
+  seconds=$(printf '%d.%d' $((milliseconds / 1000)) $((milliseconds % 1000 / 100)))
   last=$(grep -v -e '^- ' -e '^FIGURE ' -e '^\s*$' "$log" | tail -n 1)
   if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
     passed=$((passed + 1))
-    printf 'run_bench: %-12s pass  %6.1f s\n' "$test" "$seconds"
+    printf 'run_bench: %-12s pass  %6s s\n' "$test" "$seconds"
   else
     failed=$((failed + 1))
-    printf 'run_bench: %-12s FAIL  %6.1f s  %s\n' "$test" "$seconds" "$log"
+    printf 'run_bench: %-12s FAIL  %6s s  %s\n' "$test" "$seconds" "$log"
     grep -m 3 -e 'ERROR' -e '%Error' "$log"
   fi
   grep '^FIGURE ' "$log"
