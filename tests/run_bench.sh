@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build_dir=${BUILD_DIR:-/var/cache/tpmi-build/bench}
+build_dir=${BUILD_DIR:-build/bench}
 jobs=${JOBS:-4}
 tests=(workload reset_core reset_axi chain malformed axi limits subsets traffic arith)
 if [ $# -gt 0 ]; then

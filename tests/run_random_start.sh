@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build_dir=${BUILD_DIR:-/var/cache/tpmi-build/random-start}
+build_dir=${BUILD_DIR:-build/random-start}
 starts=${STARTS:-3}
 tests=(workload reset_core reset_axi chain malformed axi limits subsets traffic arith)
 if [ $# -gt 0 ]; then

@@ -5,7 +5,7 @@ trap 'echo "0 passed, 1 failed"' ERR
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${ENG_BUILD_DIR:-/var/cache/tpmi-build/eng}/unit
+build=${ENG_BUILD_DIR:-$root/build/eng}/unit
 count=${ENG_VECTORS:-4000}
 seed=${ENG_SEED:-1}
 mkdir -p "$build"
