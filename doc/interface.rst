@@ -3,7 +3,13 @@ Ports and registers
 
 This page tells you what Faience-TPMI shows at its ports and registers, and
 what happens where two requests meet on one address or resource. The data
-path and its arithmetic are in the plan (plan.rst). All times are counted in
+path and its arithmetic are in the plan (plan.rst).
+
+This page describes release 1.1. What release 1.1 added to release 1.0 is
+marked *(release 1.1)*: the ``max_rank`` field of ``MODE(u)`` and the rank
+limit that it sets. In release 1.0 those bits read 0 and every rank of the
+user's subset may be reported; everything else is the same in both
+releases. All times are counted in
 edges of the named clock, and edge E of a reset is the edge that first samples
 the reset pin low, edge R the edge that first samples it high again.
 
@@ -191,7 +197,8 @@ Report word
      - User index
    * - [8:7]
      - rank_m1
-     - Selected rank minus 1
+     - Selected rank minus 1; *(release 1.1)* at most the occasion's
+       ``max_rank`` minus 1 when ``max_rank`` is not 0
    * - [13:9]
      - tpmi
      - Selected TPMI within its rank
@@ -283,7 +290,21 @@ bits read 0. ``CLEAR`` acts when byte 0 is strobed and bit 0 is 1.
      - ``MODE(u)``
      - RW
      - [1:0] coherence: 0 non-coherent (12 candidates), 1 partial (32),
-       2 and 3 full (62)
+       2 and 3 full (62); [5:4] max_rank *(release 1.1)*: 0 every rank,
+       1, 2 or 3 ranks up to that value; reset 0
+
+*(Release 1.1)* ``max_rank`` limits the rank that the user's report may
+give, as maxRank of PUSCH-Config does (3GPP TS 38.331; the TPMI comes from
+the subset that both the codebook subset and the maximum rank allow, TS
+38.214, clause 6.1.1.1). It is captured with the user's other parameters at
+the occasion's port-0 sop and kept until that occasion's report. Every
+candidate of the coherence subset is still scored, so the pace and the
+report latency do not depend on the limit. The report gives the candidate of
+largest sum among those of the coherence subset whose rank is at most the
+limit, that is candidate indices below 28, 50 and 57 for limits 1, 2 and 3
+(all 62 for limit 0), the lowest index on ties. The report word keeps its
+fields; its score is the chosen candidate's sum. Bits [3:2] and [31:6] of
+``MODE(u)`` read 0.
 
 The user registers of user u (0 to 15) reset to 0. Software keeps each
 user's fields in their legal ranges: q from 1 to N_ZC - 1, N_ZC from 11 to
@@ -311,6 +332,16 @@ Where requests meet
    * - AXI write of a user's parameters during one of its occasions
      - The occasion keeps the values captured at its port-0 sop; the new
        values apply from the next port-0 sop.
+   * - *(Release 1.1)* AXI write of ``MODE(u)`` that changes ``max_rank``
+       between the runs of an occasion, or while the user is queued or
+       being scored
+     - The occasion keeps the limit captured at its port-0 sop, and its
+       report is within that limit. The register reads the new value at
+       once; the new limit applies from the user's next port-0 sop.
+   * - *(Release 1.1)* AXI write of ``MODE(u)`` at the edge of the user's
+       port-0 sop
+     - As for any parameter: the sop captures the value from before the
+       write.
    * - AXI write of ``USER_EN`` during an occasion
      - No effect on the open occasion; the enable is looked at only at
        port-0 sops.
@@ -332,6 +363,11 @@ Where requests meet
      - The upstream word goes first, with no added cycle.
    * - Two users complete at the same time
      - Users are scored lowest index first among those queued.
+   * - *(Release 1.1)* The two score banks hold users of different limits,
+       one being scanned while the other's groups are summed
+     - Each bank keeps the limit of the user that it holds until its scan
+       is done, so each report is within its own occasion's limit. A third
+       user waits for a free bank, as in release 1.0.
 
 Resets
 ------
@@ -364,9 +400,11 @@ edge E+4, and after power-up it can hold any value before then.
   edge E+3 and up to edge R+3. The first address or data handshake can
   happen at edge R+4. A transfer that was accepted before edge E+3 and not
   answered is lost.
-* Every register returns to its reset value, so every user is disabled.
+* Every register returns to its reset value, so every user is disabled
+  and *(release 1.1)* every ``max_rank`` is 0.
 * Work already started in the core finishes with the parameters and carrier
-  captured at its occasion's port-0 sop. No new occasion opens while every
+  captured at its occasion's port-0 sop, *(release 1.1)* the rank limit
+  among them. No new occasion opens while every
   user is disabled. The carrier filter uses the present ``CTRL.carrier``,
   which is now 0, so an open occasion of another carrier gets no more runs
   and is discarded at its user's next port-0 sop.

@@ -13,6 +13,10 @@ This page is the specification. Ports, registers, the report word and the
 behaviour around resets are in the interface page (interface.rst). The
 reference model in ``model/`` follows this page bit for bit.
 
+The page describes release 1.1, which adds a rank limit per user to release
+1.0. Text marked *(release 1.1)* holds only for release 1.1, and the section
+Release 1.1 says how that release is made from the release 1.0 layout.
+
 Data flow
 ---------
 
@@ -279,6 +283,12 @@ group is written, a scan of the bank over the user's subset picks the
 largest sum, the lowest index on ties, and queues the report word. The
 scan runs while the next user's groups go into the other bank.
 
+*(Release 1.1)* The scan still reads every candidate of the subset, but it
+keeps a sum only if the candidate's rank is within the bank's rank limit:
+candidate indices below 28, 50 and 57 for limits 1, 2 and 3, every index for
+limit 0. Candidate 0 has rank 1 and always counts, so every scan has a
+result. The pace and the report latency do not change.
+
 Scheduler and throughput
 ------------------------
 
@@ -289,6 +299,15 @@ with valid and ready between units, so the next group's read and Gram run
 while the current group's candidates are in the engines, and the next user
 starts while the last user's bank is scanned. A third user waits for a free
 bank.
+
+*(Release 1.1)* The scheduler also holds one rank limit for each score bank.
+It loads the limit from the user's captured parameters in the lookup that
+follows giving the user a bank, and drives the two limits to the scorer as
+registered levels. The scorer takes the limit of the bank it scans when the
+scan starts. A bank is given to a new user only after its scan is done, so
+the limit stays valid for the whole scan. The limit does not travel with
+the candidates: the context, the Gram, the projection and the engines are
+those of release 1.0.
 
 Each unit is budgeted at 300 cycles per group. With two engines at 6 cycles
 each, 62 candidates take 186 engine cycles, and the projection needs 186
@@ -472,6 +491,95 @@ planned size is corrected to about 92,000 placed cells instead of the
 logic. Each engine keeps about 14 candidates in flight and takes about
 23,500 cells, twice the first estimate.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the rank limit of ``MODE(u)`` [5:4] (interface page). It
+is made as a functional change of the routed and signed-off release 1.0
+layout, so that the abstract, the pins and the row do not change for the
+SoC. The release 1.0 RTL, scripts and views stay as they are, and ``make``
+still rebuilds release 1.0 exactly. The change is a set of patches in
+``eco/`` to the RTL, the model and the testbench, which ``make max-rank``
+applies to a copy of the release sources in ``build/max_rank/src``.
+
+The copy is synthesized with the release's script and settings. The new
+netlist is compared with the release netlist function by function
+(``flow/functional_diff.py``): registers and macros are paired by name,
+clock gates by the registers they clock, and every other net by its value
+over 4,096 random patterns of the registers, ports and macro outputs. A
+register, clock gate or macro input whose function changed gets the new
+logic, copied from the new netlist down to the first nets that the release
+netlist already has. Release logic that nothing needs any longer is
+removed. The patch is then applied to the release database
+(``flow/functional_patch.tcl``): the fill is taken out, every standing cell
+is locked, each new flop is put beside the nearest leaf buffer of its
+unit's clock gate and hung on that leaf net, the other new cells go into
+free sites beside their logic, and each new flop is stitched into the chain
+of its clock domain ahead of the nearest standing flop. The touched nets
+are routed again incrementally. Timing is then repaired on extracted wires
+(``flow/functional_repair.tcl``) with every standing cell and net kept,
+except the data inputs of the flops whose clock leaves the patch loaded.
+The macros keep their 5 ps hold margin. Fill goes back in last.
+
+.. list-table:: Expected size of the change
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Item
+     - Count
+     - Why
+   * - ``MODE(u)`` max_rank flops
+     - 32
+     - Two bits for each of 16 users, on the register write gate
+   * - Captured limit at the port-0 sop
+     - 2
+     - Beside the captured coherence in the estimator
+   * - Captured limit per user
+     - 32
+     - Up to 16 users are queued at once, each with its own limit
+   * - Limit per score bank
+     - 4
+     - Two banks of two bits in the scheduler
+   * - Limit of the running scan
+     - 2
+     - In the scorer
+   * - Flops added
+     - 72
+     - The five rows above
+   * - Logic cells added
+     - about 310
+     - Two 16-to-1 selections of the limit (capture and lookup), the
+       hold multiplexers of the 66 flops that load without a gated bank,
+       the read-back of ``MODE`` bits [5:4], the scan's bound compare, and
+       about 90 inverters, since the scan flop has only an inverted output
+   * - Cells removed
+     - 44
+     - The release's read-back logic of ``s_axi_rdata[5:4]`` and the enable
+       logic of the two best-candidate clock gates
+   * - Pins rewired
+     - 4
+     - ``s_axi_rdata[5:4]`` and the enables of the two best-candidate gates
+   * - Hold buffers
+     - at most 72
+     - One for each new flop at most: scan hops into a standing flop and
+       flops on clock leaves that the new flops load
+   * - Nets routed again
+     - about 950
+     - Every net of a new cell, the nets that lost a removed cell, and the
+       nets of the hold buffers
+   * - Standing cells moved or resized
+     - 0
+     - Every new cell found a free site within 13 um of its place
+
+The plan's review expected about 40 flops. The register and the captured
+copy each need 16 entries, because every user keeps its own limit from its
+port-0 sop to its report while up to 16 users are queued, so the count is
+72. No standing cell needs to move or go beyond the logic the patch
+removes, so the sign-off configuration ``signoff/tpmi_max_rank.toml`` keeps
+the release's pins, pin order, outline and placement, with the removed
+cells listed, and bounds the cells added, removed, resized and moved and
+the nets routed again from this table.
+
 Unit interfaces
 ---------------
 
@@ -492,7 +600,10 @@ valid/ready unless called a pulse or a level.
        writes always go first
    * - ``est`` to ``sched``
      - Pulse with the user of a complete occasion; level of each user's
-       captured parameters (groups, coherence, noise, carrier)
+       captured parameters (groups, coherence, noise, carrier, and
+       *(release 1.1)* the rank limit)
+   * - ``sched`` to ``score``
+     - *(Release 1.1)* Level: the rank limit of each bank
    * - ``sched`` to ``est``
      - Level: users queued or being scored
    * - ``est`` to ``regs``
