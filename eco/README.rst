@@ -1,0 +1,30 @@
+Release 1.1 patches
+===================
+
+Release 1.1 adds a rank limit per user (``MODE(u)`` bits [5:4]) to release
+1.0. The release 1.0 sources stay as they are, and the change is kept here
+as three patches for ``patch -p1`` from the project's root:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Patch
+     - Content
+   * - ``max_rank_rtl.patch``
+     - The register field, the captured limit per user, the limit per score
+       bank in the scheduler and the limited final scan
+   * - ``max_rank_model.patch``
+     - The model's register field, capture and limited choice, and its
+       tests
+   * - ``max_rank_tb.patch``
+     - The testbench's case folder plusarg and figure check, the generator's
+       runs ``rank_choice`` and ``rank_traffic`` with their case files, the
+       unit tests of the changed ports, and the bench runs of the release
+       1.1 design description
+
+``make max-rank-src`` applies them to a copy of the sources in
+``build/max_rank/src``, and ``make max-rank-test`` runs the copy's model,
+unit and bench tests. ``make max-rank`` synthesizes the copy and patches the
+routed release 1.0 layout, as the plan describes in its section Release
+1.1.
