@@ -25,23 +25,28 @@ EQUIV = eqcheck
 
 # Equivalence of the placed netlist with the RTL. The reference leaves out
 # scan_out, which the RTL ties low, and the proof holds scan_en at 0. The
-# checker wants its inputs one folder below its real working folder.
-EQUIV_DIR = $(BUILD)/equiv
+# checker wants its inputs one folder below its real working folder. The
+# same proof serves another layout stage or release through the EQUIV_
+# variables.
+EQUIV_BUILD ?= $(BUILD)
+EQUIV_STAGE ?= 4_place
+EQUIV_RTL ?= $(RTL_FILES)
+EQUIV_DIR ?= $(EQUIV_BUILD)/equiv
 comma = ,
 empty =
 space = $(empty) $(empty)
 EQUIV_LIBS = $(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIB_FILES),'$(lib)'))
 
 .PHONY: equiv
-equiv: $(BUILD)/4_place.odb
+equiv: $(EQUIV_BUILD)/$(EQUIV_STAGE).odb
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/in
-	@echo "equiv: writing the reference from $(words $(RTL_FILES)) RTL files"
+	@echo "equiv: writing the reference from $(words $(EQUIV_RTL)) RTL files"
 	$(SYNTH) ref --top tpmi $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) 2>&1 | tee $(EQUIV_DIR)/ref.log
-	@echo "equiv: writing the placed netlist"
-	BUILD_DIR=$(BUILD) STAGE=4_place NETLIST_OUT=$(EQUIV_DIR)/in/net.v $(PNR_CMD) flow/netlist.tcl 2>&1 | tee $(EQUIV_DIR)/netlist.log
-	cp -r $(BUILD)/1_synth/hints $(EQUIV_DIR)/in/hints
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) 2>&1 | tee $(EQUIV_DIR)/ref.log
+	@echo "equiv: writing the netlist of $(EQUIV_STAGE)"
+	BUILD_DIR=$(EQUIV_BUILD) STAGE=$(EQUIV_STAGE) NETLIST_OUT=$(EQUIV_DIR)/in/net.v $(PNR_CMD) flow/netlist.tcl 2>&1 | tee $(EQUIV_DIR)/netlist.log
+	cp -r $(EQUIV_BUILD)/1_synth/hints $(EQUIV_DIR)/in/hints
 	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -60,7 +65,7 @@ equiv: $(BUILD)/4_place.odb
 	  "budget_wall_s: 1500" \
 	  "report_json: 'report.json'" \
 	  "log_file: 'equiv.log'" > $(EQUIV_DIR)/job.yaml
-	@echo "equiv: proving the placed netlist equal to the RTL"
+	@echo "equiv: proving the netlist of $(EQUIV_STAGE) equal to the RTL"
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
 	@echo "equiv: passed"
 
