@@ -257,7 +257,7 @@ diff -ruN a/rtl/tpmi_sched.sv b/rtl/tpmi_sched.sv
    output logic [15:0] busy_users,
    output logic        status_busy,
    output logic        rd_valid,
-@@ -176,6 +178,15 @@
+@@ -176,6 +178,18 @@
      end
    end
  
@@ -265,8 +265,11 @@ diff -ruN a/rtl/tpmi_sched.sv b/rtl/tpmi_sched.sv
 +  // It is looked up with the user's other parameters, and a bank is given to
 +  // a new user only after its scan is done.
 +  always_ff @(posedge gclk) begin
-+    if (lookup_count == 2'd1) begin
-+      bank_limit[bank*2 +: 2] <= param_max_rank;
++    if (lookup_count == 2'd1 && !bank) begin
++      bank_limit[1:0] <= param_max_rank;
++    end
++    if (lookup_count == 2'd1 && bank) begin
++      bank_limit[3:2] <= param_max_rank;
 +    end
 +  end
 +
