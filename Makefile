@@ -173,12 +173,18 @@ runs/tpmi_layout.png: $(BUILD)/8_final.def flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py --def $< \
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) -o $@
 
-# Sign-off of the final layout, one whole run at a time, then the own
-# checks of what sign-off does not measure
-signoff: $(BUILD)/8_final.gds views
+# Sign-off of both releases, one whole run at a time, and the own checks of
+# what sign-off does not measure on each layout. The own checks of release
+# 1.0 run beside the sign-off of release 1.1.
+signoff: $(BUILD)/8_final.gds views max-rank
 	@status=0; \
 	signoff run signoff/tpmi.toml --out build/signoff/tpmi || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks > build/checks/own-checks.log 2>&1 & \
+	checks=$$!; \
+	signoff run signoff/tpmi_max_rank.toml --out build/signoff/tpmi_max_rank || status=1; \
+	wait $$checks || status=1; \
+	cat build/checks/own-checks.log; \
+	$(MAKE) --no-print-directory max-rank-own-checks || status=1; \
 	exit $$status
 
 .PHONY: cts route eco finish gds views update-views layout-picture signoff
@@ -190,6 +196,8 @@ CHECK_STAGE ?= 8_final
 CHECK_DEF = $(BUILD)/$(CHECK_STAGE).def
 CHECK_SPEF ?= $(BUILD)/$(CHECK_STAGE).spef
 CHECK_DIR ?= build/checks
+CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
+CHECK_BENCH ?= tb/tpmi_tb.sv
 CHECK_THREADS ?= 4
 CHECK_LEFS = $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef))
 CHECK_CELLS = $(foreach lib,$(filter-out $(MACRO_LIBS),$(SLOW_LIB_FILES)),--liberty $(lib))
@@ -202,12 +210,21 @@ OWN_CHECKS = check-scan check-xreset check-slvt check-clocks check-idle-power ch
 
 .PHONY: own-checks $(OWN_CHECKS) worst-paths test-scripts
 
+# The checks run OWN_CHECK_JOBS at a time, each with CHECK_THREADS threads,
+# and each prints its log when it ends
+OWN_CHECK_JOBS ?= 3
 own-checks:
 	@mkdir -p $(CHECK_DIR)
+	@rm -f $(foreach check,$(OWN_CHECKS),$(CHECK_DIR)/$(check).log $(CHECK_DIR)/$(check).status)
+	@printf '%s\n' $(OWN_CHECKS) | xargs -P $(OWN_CHECK_JOBS) -I CHECK sh -c \
+	  'echo "own-checks: CHECK"; $(MAKE) --no-print-directory CHECK > $(CHECK_DIR)/CHECK.log 2>&1; \
+	   echo $$? > $(CHECK_DIR)/CHECK.status; cat $(CHECK_DIR)/CHECK.log' || true
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
-	  echo "own-checks: $$check"; \
-	  $(MAKE) --no-print-directory $$check 2>&1 | tee $(CHECK_DIR)/$$check.log || status=1; \
+	  if [ "$$(cat $(CHECK_DIR)/$$check.status 2>/dev/null)" != 0 ]; then status=1; fi; \
+	  if ! grep -q -E "^$$check: (PASS|FAIL)" $(CHECK_DIR)/$$check.log 2>/dev/null; then \
+	    echo "$$check: FAIL no verdict in $(CHECK_DIR)/$$check.log"; status=1; \
+	  fi; \
 	done; \
 	echo "own-checks: verdicts"; \
 	grep -h -E '^check-[a-z-]+: (PASS|FAIL)' $(foreach check,$(OWN_CHECKS),$(CHECK_DIR)/$(check).log); \
@@ -215,7 +232,7 @@ own-checks:
 
 # Scan shift through every chain
 check-scan:
-	@python3 scripts/scan_flush.py --def $(CHECK_DEF) --chains $(BUILD)/scan_chains.txt $(CHECK_LEFS) $(CHECK_CELLS) \
+	@python3 scripts/scan_flush.py --def $(CHECK_DEF) --chains $(CHECK_CHAINS) $(CHECK_LEFS) $(CHECK_CELLS) \
 	  $(CHECK_MODELS) --work $(CHECK_DIR)/scan --threads $(CHECK_THREADS)
 
 # Control outputs after reset, in four states, on the RTL and on the netlist
@@ -255,12 +272,12 @@ worst-paths:
 # Idle against full-load standard-cell power, from the workload run on the netlist
 check-idle-power:
 	@python3 scripts/idle_power.py --def $(CHECK_DEF) $(CHECK_LEFS) $(CHECK_CELLS) $(CHECK_MODELS) \
-	  --bench tb/tpmi_tb.sv --power-liberty $(TT_LIB_FILES) --spef $(SPEF_TT) --sdc $(FUNC_SDC) \
+	  --bench $(CHECK_BENCH) --power-liberty $(TT_LIB_FILES) --spef $(SPEF_TT) --sdc $(FUNC_SDC) \
 	  --work $(CHECK_DIR)/power --threads $(CHECK_THREADS)
 
 # Liberty views against flat timing of the netlist and parasitics handed off
 # with them
-CHECK_VIEWS = $(BUILD)/views
+CHECK_VIEWS ?= $(BUILD)/views
 check-liberty:
 	@python3 scripts/liberty_compare.py --netlist $(CHECK_VIEWS)/tpmi.v --sdc $(CHECK_VIEWS)/tpmi_views.sdc \
 	  $(foreach corner,ss tt ff,--view $(corner)=$(CHECK_VIEWS)/tpmi_$(corner).lib --spef $(corner)=$(CHECK_VIEWS)/tpmi_$(corner).spef) \
@@ -270,3 +287,162 @@ check-liberty:
 # Tests of the check scripts
 test-scripts:
 	bash tests/scripts/run.sh
+
+# Release 1.1: the maximum-rank change as a functional patch of the routed
+# release 1.0 layout. The patches in eco/ are applied to a copy of the
+# frozen sources, which synthesis reads with the release's script and
+# settings.
+MAX_RANK ?= build/max_rank
+MAX_RANK_SRC = $(MAX_RANK)/src
+MAX_RANK_PATCHES = $(wildcard eco/max_rank_*.patch)
+MAX_RANK_COPIED = rtl model tb tests views design.json
+MAX_RANK_RTL = $(addprefix $(MAX_RANK_SRC)/,$(RTL_FILES))
+MAX_RANK_INPUTS = $(shell git ls-files rtl model tb tests views design.json 2>/dev/null)
+
+.PHONY: max-rank-src max-rank-synth max-rank-patch max-rank-route max-rank
+
+# The copy's design description, with its sources under the copy's folder
+define DESIGN_PATHS
+import json, sys
+design = json.load(open(sys.argv[1]))
+prefix = sys.argv[2]
+design['files'] = [prefix + name for name in design['files']]
+design['bench']['files'] = [prefix + name for name in design['bench']['files']]
+design['bench']['data'] = [prefix + name for name in design['bench']['data']]
+design['model'] = prefix + design['model']
+json.dump(design, open(sys.argv[3], 'w'), indent=2)
+endef
+export DESIGN_PATHS
+
+max-rank-src: $(MAX_RANK_SRC)/applied
+
+# The copy is made afresh in a scratch folder and synced by content, so
+# that a file keeps its date while its content stays the same.
+$(MAX_RANK_SRC)/applied: $(MAX_RANK_PATCHES) $(MAX_RANK_INPUTS)
+	rm -rf $(MAX_RANK)/src.new
+	mkdir -p $(MAX_RANK)/src.new $(MAX_RANK_SRC)
+	cp -r $(MAX_RANK_COPIED) $(MAX_RANK)/src.new/
+	rm -rf $(MAX_RANK)/src.new/model/.pytest_cache $(MAX_RANK)/src.new/model/tests/__pycache__ $(MAX_RANK)/src.new/model/tpmi/__pycache__
+	for patch in $(MAX_RANK_PATCHES); do \
+	  echo "max-rank: applying $$patch"; \
+	  patch -d $(MAX_RANK)/src.new -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	rsync -rc --delete --exclude applied $(MAX_RANK)/src.new/ $(MAX_RANK_SRC)/
+	rm -rf $(MAX_RANK)/src.new
+	python3 -c "$$DESIGN_PATHS" $(MAX_RANK_SRC)/design.json $(MAX_RANK_SRC)/ $(MAX_RANK)/design.json.new
+	cmp -s $(MAX_RANK)/design.json.new $(MAX_RANK)/design.json && rm $(MAX_RANK)/design.json.new || mv $(MAX_RANK)/design.json.new $(MAX_RANK)/design.json
+	touch $@
+
+# A digest of the copy's RTL, rewritten only when it changes
+$(MAX_RANK)/rtl.sum: $(MAX_RANK_SRC)/applied
+	cat $(MAX_RANK_RTL) | sha256sum > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+max-rank-synth: $(MAX_RANK)/1_synth/tpmi.v
+
+$(MAX_RANK)/1_synth/tpmi.v: $(MAX_RANK)/rtl.sum $(FUNC_SDC) tools/synth.tcl flow/settings.mk
+	@mkdir -p $(@D)
+	RTL_FILES="$(MAX_RANK_RTL)" SDC_FILE=$(FUNC_SDC) SYNTH_DIR=$(@D) $(SYNTH_CMD) 2>&1 | tee $(@D)/synth.log
+
+# Difference of the two netlists, as cells to add, pins to rewire and cells
+# to drop
+$(MAX_RANK)/patch.tsv: $(BUILD)/1_synth/tpmi.v $(MAX_RANK)/1_synth/tpmi.v $(BUILD)/8_final.def flow/functional_diff.py
+	python3 flow/functional_diff.py --old $(BUILD)/1_synth/tpmi.v --new $(MAX_RANK)/1_synth/tpmi.v \
+	  --layout $(BUILD)/8_final.def --liberty $(SLOW_LIB_FILES) -o $@ 2>&1 | tee $(MAX_RANK)/patch.log
+
+# The patch on the release layout: new cells placed, clocked and stitched
+max-rank-patch: $(MAX_RANK)/9_patch.odb
+
+$(MAX_RANK)/9_patch.odb: $(MAX_RANK)/patch.tsv $(BUILD)/8_final.odb flow/functional_patch.tcl flow/functional_common.tcl flow/common.tcl
+	BUILD_DIR=$(MAX_RANK) START_DIR=$(BUILD) PATCH=$(MAX_RANK)/patch.tsv $(PNR_CMD) flow/functional_patch.tcl 2>&1 | tee $(MAX_RANK)/9_patch.log
+
+# Repair of the patched paths on extracted wires, then fill and the final
+# layout of release 1.1 with its parasitics, GDS and netlist
+max-rank-route: $(MAX_RANK)/8_final.gds
+
+$(MAX_RANK)/9_repair.odb: $(MAX_RANK)/9_patch.odb flow/functional_repair.tcl flow/functional_common.tcl flow/extract.tcl flow/corners.tcl flow/common.tcl flow/settings.mk $(FUNC_SDC)
+	EXTRACT_DEF=$(MAX_RANK)/9_patch.def EXTRACT_SPEF=$(MAX_RANK)/9_patch.spef $(EXTRACT) 2>&1 | tee $(MAX_RANK)/9_patch_extract.log
+	BUILD_DIR=$(MAX_RANK) PATCH=$(MAX_RANK)/patch.tsv $(PNR_CMD) flow/functional_repair.tcl 2>&1 | tee $(MAX_RANK)/9_repair.log
+
+$(MAX_RANK)/8_final.odb: $(MAX_RANK)/9_repair.odb flow/functional_finish.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC)
+	BUILD_DIR=$(MAX_RANK) $(PNR_CMD) flow/functional_finish.tcl 2>&1 | tee $(MAX_RANK)/8_final.log
+	EXTRACT_DEF=$(MAX_RANK)/8_final.def EXTRACT_SPEF=$(MAX_RANK)/8_final.spef $(EXTRACT) 2>&1 | tee $(MAX_RANK)/8_final_extract.log
+
+$(MAX_RANK)/8_final.gds: $(MAX_RANK)/8_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(MAX_RANK)/8_final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(CELL_GDS),--gds $(gds)) --allow-empty 'fake(ram|regfile)_.*' -o $@ 2>&1 | tee $(MAX_RANK)/8_final_gds.log
+
+# Hand-off views of release 1.1, one corner a session as for release 1.0,
+# with each Liberty view also under the release's name
+max-rank-views: $(foreach corner,$(VIEW_CORNERS),$(MAX_RANK)/views/tpmi_1_1_$(corner).lib) $(MAX_RANK)/views/tpmi_shift.sdc $(MAX_RANK)/views/tpmi.gds
+
+$(foreach corner,$(VIEW_CORNERS),$(MAX_RANK)/views/tpmi_1_1_$(corner).lib): $(MAX_RANK)/views/tpmi_1_1_%.lib: $(MAX_RANK)/views/tpmi_%.lib
+	cp $< $@
+
+$(foreach corner,$(VIEW_CORNERS),$(MAX_RANK)/views/tpmi_$(corner).lib): $(MAX_RANK)/views/tpmi_%.lib: $(MAX_RANK)/8_final.odb flow/views.tcl flow/corners.tcl flow/common.tcl $(FUNC_SDC) $(VIEW_TIMING_TCL)
+	@mkdir -p $(@D)
+	BUILD_DIR=$(MAX_RANK) CORNER=$* VIEW_MODE=func $(PNR_CMD) flow/views.tcl 2>&1 | tee $(MAX_RANK)/views/tpmi_$*.log
+
+$(MAX_RANK)/views/tpmi_shift.sdc: $(MAX_RANK)/8_final.odb flow/views.tcl flow/corners.tcl flow/common.tcl $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	BUILD_DIR=$(MAX_RANK) CORNER=ss VIEW_MODE=shift $(PNR_CMD) flow/views.tcl 2>&1 | tee $(MAX_RANK)/views/tpmi_shift.log
+
+$(MAX_RANK)/views/tpmi.gds: $(MAX_RANK)/8_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Copy the Liberty views of release 1.1 into views/ under the release's
+# names. Its LEF abstract must equal release 1.0's, which sign-off checks.
+max-rank-update-views:
+	@for corner in $(VIEW_CORNERS); do \
+	  built=$(MAX_RANK)/views/tpmi_1_1_$$corner.lib; \
+	  if [ ! -s $$built ] || [ ! $$built -nt $(MAX_RANK)/8_final.odb ]; then echo "max-rank-update-views: FAIL $$built is missing or older than the layout"; exit 1; fi; \
+	  cp $$built views/tpmi_1_1_$$corner.lib && echo "max-rank-update-views: views/tpmi_1_1_$$corner.lib"; \
+	done
+
+# Release 1.1 from the release 1.0 layout
+max-rank: max-rank-route max-rank-views
+
+# Sign-off of release 1.1 and the own checks on its layout
+MAX_RANK_CHECKS = CHECK_DEF=$(MAX_RANK)/8_final.def CHECK_SPEF=$(MAX_RANK)/8_final.spef \
+  CHECK_DIR=build/checks/max_rank CHECK_VIEWS=$(MAX_RANK)/views CHECK_CHAINS=$(MAX_RANK)/scan_chains.txt \
+  CHECK_BENCH=$(MAX_RANK_SRC)/tb/tpmi_tb.sv RTL_FILES="$(MAX_RANK_RTL)"
+max-rank-signoff: max-rank
+	@status=0; \
+	signoff run signoff/tpmi_max_rank.toml --out build/signoff/tpmi_max_rank || status=1; \
+	$(MAKE) --no-print-directory own-checks $(MAX_RANK_CHECKS) || status=1; \
+	exit $$status
+
+max-rank-own-checks:
+	$(MAKE) --no-print-directory own-checks $(MAX_RANK_CHECKS)
+
+.PHONY: max-rank-views max-rank-update-views max-rank-signoff max-rank-own-checks
+
+# Model, unit and bench tests of release 1.1, in its copy of the sources
+MAX_RANK_UNITS = est sched top
+max-rank-test: $(MAX_RANK_SRC)/applied
+	@passed=0; failed=0; \
+	echo "max-rank-test: model"; \
+	if python3 -m pytest -q -p no:cacheprovider $(MAX_RANK_SRC)/model/tests; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	for unit in $(MAX_RANK_UNITS); do \
+	  echo "max-rank-test: unit $$unit"; \
+	  if BUILD_DIR=$(CURDIR)/$(MAX_RANK)/unit/$$unit bash $(MAX_RANK_SRC)/tests/unit/$$unit/run.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "max-rank-test: bench"; \
+	if BUILD_DIR=$(CURDIR)/$(MAX_RANK)/bench bash $(MAX_RANK_SRC)/tests/run_bench.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "max-rank-test: bench from random starts"; \
+	if BUILD_DIR=$(CURDIR)/$(MAX_RANK)/random-start SIM_CMD="$(SIM_CMD)" SIM_RANDOM_START="$(SIM_RANDOM_START)" \
+	  bash $(MAX_RANK_SRC)/tests/run_random_start.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "max-rank-test: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: max-rank-test
+
+# Mutants of the RTL lines that the release 1.1 patch adds, on the bench
+# runs of the rank limit and the runs axi and workload
+max-rank-mutants: $(MAX_RANK_SRC)/applied
+	python3 scripts/max_rank_mutants.py --src $(MAX_RANK_SRC) --patch eco/max_rank_rtl.patch \
+	  --work $(MAX_RANK)/mutants --jobs $(OWN_CHECK_JOBS)
+
+.PHONY: max-rank-mutants
