@@ -51,8 +51,12 @@ figure.
 Running the checks
 ------------------
 
-Run all seven with ``make own-checks``, which prints every verdict again at
-the end, or run one target at a time. The checks read the final layout by
+Run all seven with ``make own-checks``, which runs ``OWN_CHECK_JOBS`` of
+them at a time (3) and prints every verdict again at the end, or run one
+target at a time. ``make max-rank-own-checks`` runs all seven on the
+release 1.1 layout in ``build/max_rank``, with its chain list, views, RTL
+copy and testbench, so that the scan flush counts the flops that the patch
+added. The checks read the final layout by
 default, and ``check-liberty`` reads the views with the netlist and SPEF
 written beside them in ``build/flow/views``. Point the others at another
 stage, or at sign-off's parasitics, with the variables below.
@@ -83,6 +87,10 @@ stage, or at sign-off's parasitics, with the variables below.
    * - ``CHECK_THREADS``
      - 4
      - Compile jobs and parallel runs
+   * - ``CHECK_CHAINS``, ``CHECK_VIEWS``, ``CHECK_BENCH``
+     - ``build/flow/scan_chains.txt``, ``build/flow/views``,
+       ``tb/tpmi_tb.sv``
+     - Chain list, views and testbench of the layout under check
    * - ``SIM_CMD``
      - set in ``tools/tools.mk``
      - Command line of the four-state simulator

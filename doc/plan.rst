@@ -547,11 +547,13 @@ The macros keep their 5 ps hold margin. Fill goes back in last.
      - 72
      - The five rows above
    * - Logic cells added
-     - about 310
+     - about 350
      - Two 16-to-1 selections of the limit (capture and lookup), the
-       hold multiplexers of the 66 flops that load without a gated bank,
-       the read-back of ``MODE`` bits [5:4], the scan's bound compare, and
-       about 90 inverters, since the scan flop has only an inverted output
+       hold multiplexers of the 66 flops that load without a gated bank
+       with the decoded user and offset of each, the read-back of ``MODE``
+       bits [5:4], the scan's bound compare, and about 90 inverters, since
+       the scan flop has only an inverted output. A decode that the release
+       netlist holds only inside a larger gate is built again.
    * - Cells removed
      - 44
      - The release's read-back logic of ``s_axi_rdata[5:4]`` and the enable
@@ -559,14 +561,18 @@ The macros keep their 5 ps hold margin. Fill goes back in last.
    * - Pins rewired
      - 4
      - ``s_axi_rdata[5:4]`` and the enables of the two best-candidate gates
-   * - Hold buffers
-     - at most 72
-     - One for each new flop at most: scan hops into a standing flop and
-       flops on clock leaves that the new flops load
+   * - Repair buffers
+     - at most 80
+     - One hold buffer for each new flop at most (scan hops into a
+       standing flop, and flops on the clock leaves that the new flops
+       load), and buffers for the standing drivers that take many new loads
+   * - Cells added in all
+     - at most 500
+     - The logic cells, the flops and the repair buffers
    * - Nets routed again
-     - about 950
-     - Every net of a new cell, the nets that lost a removed cell, and the
-       nets of the hold buffers
+     - about 1,000
+     - Every net of a new cell (about 750), the nets of the repair buffers,
+       and the standing nets whose loads moved onto them
    * - Standing cells moved or resized
      - 0
      - Every new cell found a free site within 13 um of its place

@@ -85,6 +85,56 @@ vacuous. The proof files are not kept in the repository.
      - Whenever bank 1 has a read pending, another term already holds the
        scorer's clock gate open, so no clock edge changes.
 
+Release 1.1
+-----------
+
+Release 1.1 is verified in its copy of the sources (``build/max_rank/src``),
+which ``make max-rank-src`` makes from the patches in ``eco/``.
+``make max-rank-test`` runs the copy's suites:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Suite
+     - Content
+   * - ``model/tests``
+     - The 39 tests of release 1.0 and 26 for the rank limit: every limit
+       with each coherence capability, the best candidate above the limit,
+       ties at and inside the boundary, ``MODE`` writes between runs and
+       while queued, the read-back and strobes, the limit kept through an
+       AXI reset, and limit 0 equal to release 1.0 (65 tests)
+   * - ``tests/unit/est``, ``sched``, ``top``
+     - The unit tests of the units whose ports changed, with the limit
+       captured and looked up in ``est`` and read back in ``top``
+   * - ``tests/run_bench.sh``
+     - The ten runs of release 1.0 and ``rank_choice`` and ``rank_traffic``
+       (``tb/README.rst`` of the copy)
+   * - ``tests/run_random_start.sh``
+     - The same twelve runs from 3 random two-state starts each
+
+``rank_choice`` gives every limit with each coherence capability, on
+channels where each limit changes the choice, candidates 28, 50 and 57 as
+the best overall under limits 1, 2 and 3, candidates 27, 49 and 56 as the
+best within them, and exact ties across the boundary and inside a binding
+limit. ``rank_traffic`` gives back-to-back users whose neighbours in the
+scoring order have different limits, so that the two score banks hold
+different limits while a third user waits; ``MODE`` writes between the runs
+of an occasion, while the user is scored or queued, and at offsets of -2 to
++2 edges from its port-0 sop; and each reset alone in mid-traffic with
+limits set, with the accesses in the first cycle after each reset ends. It
+also holds ``group_cycles``, ``user_cycles`` and the report latency of
+limited traffic equal to those of the same traffic without limits, and the
+workload run with every limit 0 gives the figures of release 1.0 (215,
+3,280 and 3,524 cycles), which the release 1.1 sign-off configuration holds
+as goals.
+
+A tie between candidates 27 and 28 cannot be built from a channel, since
+their sums are unrelated. A candidate inside the limit always has a lower
+index than one outside it, so such a tie resolves the same with or without
+the limit, and an off-by-one at the bound shows instead in the reports
+where candidate 28, 50 or 57 is the best overall.
+
 Known weaknesses
 ----------------
 
