@@ -179,11 +179,12 @@ runs/tpmi_layout.png: $(BUILD)/8_final.def flow/layout_picture.py
 signoff: $(BUILD)/8_final.gds views max-rank
 	@status=0; \
 	signoff run signoff/tpmi.toml --out build/signoff/tpmi || status=1; \
-	$(MAKE) --no-print-directory own-checks > build/checks/own-checks.log 2>&1 & \
+	mkdir -p $(CHECK_DIR); \
+	$(MAKE) --no-print-directory own-checks > $(CHECK_DIR)/own-checks.log 2>&1 & \
 	checks=$$!; \
 	signoff run signoff/tpmi_max_rank.toml --out build/signoff/tpmi_max_rank || status=1; \
 	wait $$checks || status=1; \
-	cat build/checks/own-checks.log; \
+	cat $(CHECK_DIR)/own-checks.log; \
 	$(MAKE) --no-print-directory max-rank-own-checks || status=1; \
 	exit $$status
 
