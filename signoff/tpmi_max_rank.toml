@@ -52,7 +52,7 @@ stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement, the patch's flops are stitched into the chains, and scan_out is tied low in the RTL"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases="
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
