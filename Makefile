@@ -174,18 +174,20 @@ runs/tpmi_layout.png: $(BUILD)/8_final.def flow/layout_picture.py
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) -o $@
 
 # Sign-off of both releases, one whole run at a time, and the own checks of
-# what sign-off does not measure on each layout. The own checks of release
-# 1.0 run beside the sign-off of release 1.1.
+# what sign-off does not measure on each layout, beside that release's run
 signoff: $(BUILD)/8_final.gds views max-rank
+	@mkdir -p $(CHECK_DIR) build/checks/max_rank
 	@status=0; \
-	signoff run signoff/tpmi.toml --out build/signoff/tpmi || status=1; \
-	mkdir -p $(CHECK_DIR); \
 	$(MAKE) --no-print-directory own-checks > $(CHECK_DIR)/own-checks.log 2>&1 & \
+	checks=$$!; \
+	signoff run signoff/tpmi.toml --out build/signoff/tpmi || status=1; \
+	wait $$checks || status=1; \
+	cat $(CHECK_DIR)/own-checks.log; \
+	$(MAKE) --no-print-directory max-rank-own-checks > build/checks/max_rank/own-checks.log 2>&1 & \
 	checks=$$!; \
 	signoff run signoff/tpmi_max_rank.toml --out build/signoff/tpmi_max_rank || status=1; \
 	wait $$checks || status=1; \
-	cat $(CHECK_DIR)/own-checks.log; \
-	$(MAKE) --no-print-directory max-rank-own-checks || status=1; \
+	cat build/checks/max_rank/own-checks.log; \
 	exit $$status
 
 .PHONY: cts route eco finish gds views update-views layout-picture signoff
@@ -345,17 +347,21 @@ $(MAX_RANK)/1_synth/tpmi.v: $(MAX_RANK)/rtl.sum $(FUNC_SDC) tools/synth.tcl flow
 	@mkdir -p $(@D)
 	RTL_FILES="$(MAX_RANK_RTL)" SDC_FILE=$(FUNC_SDC) SYNTH_DIR=$(@D) $(SYNTH_CMD) 2>&1 | tee $(@D)/synth.log
 
-# Difference of the two netlists, as cells to add, pins to rewire and cells
-# to drop
-$(MAX_RANK)/patch.tsv: $(BUILD)/1_synth/tpmi.v $(MAX_RANK)/1_synth/tpmi.v $(BUILD)/8_final.def flow/functional_diff.py
-	python3 flow/functional_diff.py --old $(BUILD)/1_synth/tpmi.v --new $(MAX_RANK)/1_synth/tpmi.v \
+# Difference of the release layout's netlist and the new synthesis, as
+# cells to add, pins to rewire and cells to drop. The layout's own netlist
+# is the reference, since repair restructured some of the synthesized logic.
+$(MAX_RANK)/patch.tsv: $(BUILD)/8_final.odb $(MAX_RANK)/1_synth/tpmi.v flow/functional_diff.py
+	python3 flow/functional_diff.py --old $(BUILD)/8_final.v --new $(MAX_RANK)/1_synth/tpmi.v \
 	  --layout $(BUILD)/8_final.def --liberty $(SLOW_LIB_FILES) -o $@ 2>&1 | tee $(MAX_RANK)/patch.log
 
 # The patch on the release layout: new cells placed, clocked and stitched
 max-rank-patch: $(MAX_RANK)/9_patch.odb
 
+# The patched layout's netlist must then match the new netlist everywhere.
+PATCH_CHECK = python3 flow/functional_diff.py --new $(MAX_RANK)/1_synth/tpmi.v --liberty $(SLOW_LIB_FILES) --expect-empty
 $(MAX_RANK)/9_patch.odb: $(MAX_RANK)/patch.tsv $(BUILD)/8_final.odb flow/functional_patch.tcl flow/functional_common.tcl flow/common.tcl
 	BUILD_DIR=$(MAX_RANK) START_DIR=$(BUILD) PATCH=$(MAX_RANK)/patch.tsv $(PNR_CMD) flow/functional_patch.tcl 2>&1 | tee $(MAX_RANK)/9_patch.log
+	$(PATCH_CHECK) --old $(MAX_RANK)/9_patch.v --layout $(MAX_RANK)/9_patch.def -o $(MAX_RANK)/9_patch_check.tsv 2>&1 | tee $(MAX_RANK)/9_patch_check.log
 
 # Repair of the patched paths on extracted wires, then fill and the final
 # layout of release 1.1 with its parasitics, GDS and netlist
@@ -367,6 +373,7 @@ $(MAX_RANK)/9_repair.odb: $(MAX_RANK)/9_patch.odb flow/functional_repair.tcl flo
 
 $(MAX_RANK)/8_final.odb: $(MAX_RANK)/9_repair.odb flow/functional_finish.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC)
 	BUILD_DIR=$(MAX_RANK) $(PNR_CMD) flow/functional_finish.tcl 2>&1 | tee $(MAX_RANK)/8_final.log
+	$(PATCH_CHECK) --old $(MAX_RANK)/8_final.v --layout $(MAX_RANK)/8_final.def -o $(MAX_RANK)/8_final_check.tsv 2>&1 | tee $(MAX_RANK)/8_final_check.log
 	EXTRACT_DEF=$(MAX_RANK)/8_final.def EXTRACT_SPEF=$(MAX_RANK)/8_final.spef $(EXTRACT) 2>&1 | tee $(MAX_RANK)/8_final_extract.log
 
 $(MAX_RANK)/8_final.gds: $(MAX_RANK)/8_final.odb flow/gds.py
@@ -374,12 +381,8 @@ $(MAX_RANK)/8_final.gds: $(MAX_RANK)/8_final.odb flow/gds.py
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) \
 	  $(foreach gds,$(CELL_GDS),--gds $(gds)) --allow-empty 'fake(ram|regfile)_.*' -o $@ 2>&1 | tee $(MAX_RANK)/8_final_gds.log
 
-# Hand-off views of release 1.1, one corner a session as for release 1.0,
-# with each Liberty view also under the release's name
-max-rank-views: $(foreach corner,$(VIEW_CORNERS),$(MAX_RANK)/views/tpmi_1_1_$(corner).lib) $(MAX_RANK)/views/tpmi_shift.sdc $(MAX_RANK)/views/tpmi.gds
-
-$(foreach corner,$(VIEW_CORNERS),$(MAX_RANK)/views/tpmi_1_1_$(corner).lib): $(MAX_RANK)/views/tpmi_1_1_%.lib: $(MAX_RANK)/views/tpmi_%.lib
-	cp $< $@
+# Hand-off views of release 1.1, one corner a session as for release 1.0
+max-rank-views: $(foreach corner,$(VIEW_CORNERS),$(MAX_RANK)/views/tpmi_$(corner).lib) $(MAX_RANK)/views/tpmi_shift.sdc $(MAX_RANK)/views/tpmi.gds
 
 $(foreach corner,$(VIEW_CORNERS),$(MAX_RANK)/views/tpmi_$(corner).lib): $(MAX_RANK)/views/tpmi_%.lib: $(MAX_RANK)/8_final.odb flow/views.tcl flow/corners.tcl flow/common.tcl $(FUNC_SDC) $(VIEW_TIMING_TCL)
 	@mkdir -p $(@D)
@@ -393,13 +396,14 @@ $(MAX_RANK)/views/tpmi.gds: $(MAX_RANK)/8_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Copy the Liberty views of release 1.1 into views/ under the release's
-# names. Its LEF abstract must equal release 1.0's, which sign-off checks.
+# Copy the Liberty views of release 1.1 into views/release_1_1. Its LEF
+# abstract must equal release 1.0's, which sign-off checks.
 max-rank-update-views:
+	@mkdir -p views/release_1_1
 	@for corner in $(VIEW_CORNERS); do \
-	  built=$(MAX_RANK)/views/tpmi_1_1_$$corner.lib; \
+	  built=$(MAX_RANK)/views/tpmi_$$corner.lib; \
 	  if [ ! -s $$built ] || [ ! $$built -nt $(MAX_RANK)/8_final.odb ]; then echo "max-rank-update-views: FAIL $$built is missing or older than the layout"; exit 1; fi; \
-	  cp $$built views/tpmi_1_1_$$corner.lib && echo "max-rank-update-views: views/tpmi_1_1_$$corner.lib"; \
+	  cp $$built views/release_1_1/tpmi_$$corner.lib && echo "max-rank-update-views: views/release_1_1/tpmi_$$corner.lib"; \
 	done
 
 # Release 1.1 from the release 1.0 layout

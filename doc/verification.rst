@@ -129,6 +129,37 @@ workload run with every limit 0 gives the figures of release 1.0 (215,
 3,280 and 3,524 cycles), which the release 1.1 sign-off configuration holds
 as goals.
 
+``make max-rank-mutants`` (``scripts/max_rank_mutants.py``) makes 43
+mutants of the RTL lines that the release 1.1 patch adds, with eight
+operators (relational, constant, ``?:`` arms, slice, ``&&`` and ``||``,
+inverted condition, right side to 0, reset removed), and runs ``workload``,
+``axi``, ``rank_choice`` and ``rank_traffic`` on each. The bench kills 36.
+The seven survivors change no output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Mutant
+     - Why no output changes
+   * - ``tpmi_sched`` lines 185 and 188, ``lookup_count == 2'd1`` changed
+       to ``!= 2'd1``, ``== 2'd0`` or ``== 2'd2`` (six mutants)
+     - The value loaded, the captured limit of ``param_user``, is valid
+       from the first edge after the user is given its bank and stays so
+       until its report, because a user that is queued or being scored has
+       its next port-0 sop dropped. ``bank`` changes only when a user is
+       given a bank, and a bank is given only after its scan is done, so
+       writing at other edges writes the same value into the same bank.
+   * - ``tpmi_score`` line 356, reset of ``scan_limit`` removed
+     - ``scan_limit`` is read only while a scan result is valid, which
+       needs a scan start after the reset, and the start loads it.
+
+These reasons are argued from the code. Assertions that the loaded value
+is stable and equals the bank's limit held over every bench run on a
+scratch copy of an earlier form of the scheduler, which loaded the same
+value through an indexed part-select. They are not proved.
+No testbench can reach them, since the bench sees only the ports.
+
 A tie between candidates 27 and 28 cannot be built from a channel, since
 their sums are unrelated. A candidate inside the limit always has a lower
 index than one outside it, so such a tie resolves the same with or without

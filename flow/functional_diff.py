@@ -150,6 +150,9 @@ class Netlist:
                         self.ports[f'{name}[{bit}]'] = direction
                 else:
                     self.ports[name] = direction
+        self.assigns = {}
+        for left, right in re.findall(r'^\s*assign\s+(\\\S+|[\w\[\]$.]+)\s*=\s*(\\\S+|[\w\[\]$.]+)\s*;', text, re.M):
+            self.assigns[net_name(left)] = net_name(right)
         pattern = re.compile(r'^\s*([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z0-9_$]+)\s*\((.*?)\);', re.M | re.S)
         for master, name, body in pattern.findall(text):
             if master in ('module', 'input', 'output', 'wire'):
@@ -196,6 +199,11 @@ def output_pins(cells, master):
     if cell is None:
         raise KeyError(f'no Liberty cell {master}')
     return set(cell['outputs']) | {base_pin(pin) for pin in cell['outputs']}
+
+
+def is_repeater_of(cells, master):
+    cell = cells[master]
+    return cell['kind'] == 'comb' and len(cell['inputs']) == 1 and master.startswith(('BUF', 'INV', 'HB'))
 
 
 def is_sequential(cells, master):
@@ -272,6 +280,9 @@ def signatures(netlist, cells, seed_of):
                 waiting[user] -= 1
                 if waiting[user] == 0:
                     ready.append(user)
+    for left, right in netlist.assigns.items():
+        if right in values:
+            values[left] = values[right]
     stuck = [name for name, count in waiting.items() if count > 0]
     if stuck:
         raise RuntimeError(f'{len(stuck)} cells not evaluated, first {stuck[0]} (a loop or an undriven net)')
@@ -280,12 +291,14 @@ def signatures(netlist, cells, seed_of):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--old', required=True, help='netlist that the layout was built from')
+    parser.add_argument('--old', required=True, help='netlist of the layout to patch, as it stands')
     parser.add_argument('--new', required=True, help='resynthesized netlist')
     parser.add_argument('--layout', required=True, help='DEF of the layout to patch')
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--prefix', default='max_rank_')
     parser.add_argument('-o', '--output', required=True)
+    parser.add_argument('--expect-empty', action='store_true',
+                        help='check a patched layout: fail if any cell is still to add or pin to rewire')
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -309,6 +322,8 @@ def main():
         return value
 
     def seed_of(key):
+        if key == ('port', 'scan_en'):
+            return 0
         if key not in seeds:
             value = 0
             for index, (words, wide) in enumerate(BIASES):
@@ -318,6 +333,31 @@ def main():
 
     old_values = signatures(old, cells, seed_of)
     new_values = signatures(new, cells, seed_of)
+
+    # A second set of patterns from another seed, with stronger biases,
+    # checks every match that the first set finds
+    checks = {}
+    checker = random.Random(2)
+
+    def check_seed_of(key):
+        if key == ('port', 'scan_en'):
+            return 0
+        if key not in checks:
+            value = 0
+            for index, words in enumerate((5, 5, 7, 7, 9, 9, 1, 1)):
+                part = checker.getrandbits(block)
+                for _ in range(words):
+                    part = (part | checker.getrandbits(block)) if index % 2 == 0 else (part & checker.getrandbits(block))
+                value |= part << (index * block)
+            checks[key] = value
+        return checks[key]
+
+    old_checks = signatures(old, cells, check_seed_of)
+    new_checks = signatures(new, cells, check_seed_of)
+
+    def same_function(new_net, old_net):
+        return (new_values.get(new_net) == old_values.get(old_net)
+                and new_checks.get(new_net) == old_checks.get(old_net))
 
     # Old nets by value, driven by a cell that the layout still has
     old_by_value = defaultdict(list)
@@ -358,7 +398,8 @@ def main():
         if not informative(value):
             return None
         for candidate in old_by_value.get(value, []):
-            return candidate
+            if same_function(net, candidate):
+                return candidate
         return None
 
     # Sequential elements by name: registers, named clock gates and macros
@@ -382,6 +423,9 @@ def main():
                 load_master = netlist.instances[load][0]
                 if cells[load_master]['kind'] == 'gate':
                     stack.append(netlist.instances[load][1].get('GCLK'))
+                elif is_repeater_of(cells, load_master):
+                    stack.extend(net for output, net in netlist.instances[load][1].items()
+                                 if output in cells[load_master]['outputs'])
                 else:
                     found.add(load)
         return found
@@ -433,6 +477,8 @@ def main():
             return ('port', driver[1])
         name = driver[0]
         pins = netlist.instances[name][1]
+        if is_repeater_of(cells, netlist.instances[name][0]):
+            return identity(netlist, values, pins[cells[netlist.instances[name][0]]['inputs'][0]], side)
         enable = values.get(pins.get('ENA'))
         if side == 'old' and name in rewired_enable:
             enable = rewired_enable[name]
@@ -485,7 +531,7 @@ def main():
         if name not in added:
             counter[0] += 1
             added[name] = f'{args.prefix}{counter[0]}'
-            patch_lines.append(f'add\t{added[name]}\t{master}')
+            patch_lines.append(f'add\t{added[name]}\t{master}\t{name}')
             for input_pin in cells[master]['inputs']:
                 if input_pin in pins:
                     patch_lines.append(f'pin\t{added[name]}\t{input_pin}\t{reference(pins[input_pin])}')
@@ -510,7 +556,7 @@ def main():
             continue
         target = gate_pairs[name]
         net = new.instances[name][1]['ENA']
-        if new_values.get(net) != old_values.get(old.instances[target][1]['ENA']):
+        if not same_function(net, old.instances[target][1]['ENA']):
             rewired_enable[target] = new_values.get(net)
             rewires.append((target, 'ENA', reference(net)))
     index_old_gates()
@@ -533,7 +579,7 @@ def main():
             if is_clock(new, net):
                 same = identity(new, new_values, net, 'new') == identity(old, old_values, old_net, 'old')
             else:
-                same = new_values.get(net) == old_values.get(old_net)
+                same = same_function(net, old_net)
             if not same:
                 rewires.append((target, pin, reference(net)))
 
@@ -542,8 +588,9 @@ def main():
     for name in unused:
         print(f'diff: new register {name} feeds nothing that changed, left out')
 
+    # The scan outputs are the layout's own, since the RTL ties them low
     for port, direction in new.ports.items():
-        if direction != 'output':
+        if direction != 'output' or port.startswith('scan_out'):
             continue
         if new_values.get(port) != old_values.get(port):
             raise RuntimeError(f'output {port} changes its driver; the patch does not move port drivers')
@@ -563,7 +610,7 @@ def main():
                     stack.append(net)
     for port, direction in old.ports.items():
         if direction == 'output':
-            stack.append(port)
+            stack.append(old.assigns.get(port, port))
     for line in patch_lines:
         fields = line.split('\t')
         if fields[0] in ('pin', 'rewire') and fields[3].startswith('old:'):
@@ -593,6 +640,13 @@ def main():
         print(f'diff: rewire {target} {pin} -> {ref}')
     for name in dropped[:40]:
         print(f'diff: drop {name} {old.instances[name][0]}')
+    if args.expect_empty:
+        if adds or rewires:
+            print(f'diff: FAIL the layout still differs from the new netlist: {adds} cells to add, {len(rewires)} pins to rewire')
+            return 1
+        print(f'diff: PASS the layout matches the new netlist at every register, clock gate, macro and output '
+              f'({len(dropped)} cells that nothing reads)')
+    return 0
 
 
 if __name__ == '__main__':

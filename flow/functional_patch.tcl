@@ -517,3 +517,4 @@ puts "patch: [dict size $touched] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $::env(BUILD_DIR)/9_patch_drc.rpt -verbose 1
 save_stage 9_patch
+write_verilog -remove_cells [list $::env(TAP_CELL_NAME)] $::env(BUILD_DIR)/9_patch.v

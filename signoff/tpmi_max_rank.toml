@@ -35,8 +35,8 @@ committed = "views/tpmi.lef"
 built = "build/max_rank/views/tpmi.lef"
 
 [[rebuilt]]
-committed = "views/tpmi_1_1_*.lib"
-built = "build/max_rank/views/tpmi_1_1_*.lib"
+committed = "views/release_1_1/tpmi_*.lib"
+built = "build/max_rank/views/tpmi_*.lib"
 
 [[macro]]
 name = "fakeram_256x128"
