@@ -18,3 +18,22 @@ tpmi,setup_slack_ns,0.042689
 tpmi,synth_cells,88669
 tpmi,timed_endpoints,101464
 tpmi,wire_length_um,576499
+tpmi_max_rank,bench_group_cycles,215
+tpmi_max_rank,bench_idle_end_ns,22206
+tpmi_max_rank,bench_idle_start_ns,19206
+tpmi_max_rank,bench_load_end_ns,19158
+tpmi_max_rank,bench_load_start_ns,516
+tpmi_max_rank,bench_report_latency_cycles,3524
+tpmi_max_rank,bench_user_cycles,3280
+tpmi_max_rank,cell_area_um2,16704.1
+tpmi_max_rank,core_area_um2,40839.3
+tpmi_max_rank,die_area_um2,41769.5
+tpmi_max_rank,excepted_endpoints,0
+tpmi_max_rank,exceptions,2
+tpmi_max_rank,hold_slack_ns,0.000799
+tpmi_max_rank,period_ns,1
+tpmi_max_rank,power_mw,54.1988
+tpmi_max_rank,setup_slack_ns,0.037962
+tpmi_max_rank,synth_cells,88919
+tpmi_max_rank,timed_endpoints,101752
+tpmi_max_rank,wire_length_um,590269
