@@ -215,7 +215,7 @@ OWN_CHECKS = check-scan check-xreset check-slvt check-clocks check-idle-power ch
 
 # The checks run OWN_CHECK_JOBS at a time, each with CHECK_THREADS threads,
 # and each prints its log when it ends
-OWN_CHECK_JOBS ?= 3
+OWN_CHECK_JOBS ?= 2
 own-checks:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(foreach check,$(OWN_CHECKS),$(CHECK_DIR)/$(check).log $(CHECK_DIR)/$(check).status)

@@ -52,7 +52,7 @@ Running the checks
 ------------------
 
 Run all seven with ``make own-checks``, which runs ``OWN_CHECK_JOBS`` of
-them at a time (3) and prints every verdict again at the end, or run one
+them at a time (2) and prints every verdict again at the end, or run one
 target at a time. ``make max-rank-own-checks`` runs all seven on the
 release 1.1 layout in ``build/max_rank``, with its chain list, views, RTL
 copy and testbench, so that the scan flush counts the flops that the patch
