@@ -451,3 +451,12 @@ max-rank-mutants: $(MAX_RANK_SRC)/applied
 	  --work $(MAX_RANK)/mutants --jobs $(OWN_CHECK_JOBS)
 
 .PHONY: max-rank-mutants
+
+# Picture of the release 1.1 layout, with the cells that the patch added
+max-rank-picture: runs/tpmi_max_rank_layout.png
+
+runs/tpmi_max_rank_layout.png: $(MAX_RANK)/8_final.def flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py --def $< --start $(BUILD)/8_final.def \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) -o $@
+
+.PHONY: max-rank-picture

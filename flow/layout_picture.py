@@ -30,6 +30,8 @@ UNITS = [
 ]
 OTHER_LABEL = "clock tree and other"
 OTHER_COLOR = 0xC0C0C0
+ADDED_LABEL = "added by the patch"
+ADDED_COLOR = 0x000000
 MACRO_COLOR = 0x505050
 TEXT_COLOR = 0x000000
 
@@ -261,6 +263,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--start", help="DEF that a patch started from; cells not in it are drawn apart")
     args = parser.parse_args()
 
     # Read the cell sizes and the final layout
@@ -300,13 +303,24 @@ def main():
     spread = sum(label is not None for label in labels) - named
     print(f"layout-picture: {named} cells named by unit, {spread} more by their neighbours in {waves} waves")
 
+    # Mark the cells that a patch added
+    units = UNITS + [(None, OTHER_LABEL, OTHER_COLOR)]
+    if args.start:
+        _, start_components, _, _ = read_def(args.start)
+        standing = {name for name, _, _, _, _ in start_components}
+        added = [number for number, name in enumerate(names) if name not in standing]
+        for number in added:
+            labels[number] = ADDED_LABEL
+        units.append((None, ADDED_LABEL, ADDED_COLOR))
+        print(f"layout-picture: {len(added)} cells added since {args.start}")
+
     # Make a layer for each legend entry
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("tpmi")
     legend = []
     layers = {}
-    for _, label, color in UNITS + [(None, OTHER_LABEL, OTHER_COLOR)]:
+    for _, label, color in units:
         if label not in layers:
             layers[label] = layout.layer(len(layers) + 1, 0)
             legend.append((label, color))
