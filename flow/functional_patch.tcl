@@ -260,7 +260,9 @@ proc mean_point {points} {
                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
+# Each leaf takes at most two new flops, so that no leaf's slew grows much.
 set leaves_of [dict create]
+set taken [dict create]
 set placed {}
 foreach entry $clocked {
   lassign $entry name pin gate
@@ -281,6 +283,9 @@ foreach entry $clocked {
   set best ""
   set best_distance 0
   foreach leaf $leaves {
+    if {[dict exists $taken [$leaf getName]] && [dict get $taken [$leaf getName]] >= 2} {
+      continue
+    }
     lassign [[net_driver $leaf] getLocation] lx ly
     set span [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$best eq "" || $span < $best_distance} {
@@ -289,6 +294,10 @@ foreach entry $clocked {
       set spot [list $lx $ly]
     }
   }
+  if {$best eq ""} {
+    error "patch: every leaf of $gate has taken two new flops"
+  }
+  dict incr taken [$best getName]
   [$inst findITerm $pin] connect $best
   $inst setLocation {*}$spot
   $inst setPlacementStatus PLACED
