@@ -358,6 +358,15 @@ On an earlier layout the netlist gave 2,737 unknown samples, all on
 chain, a data register without reset. The stitch now gates each
 ``scan_out`` with ``scan_en``, so the ports are low in functional mode.
 
+On the release 1.1 layout of run 015 (``runs/015_release_1_1.rst``),
+``make max-rank-own-checks`` passed every check: 8 of 8 chains flush in
+exactly their length (1,641 to 3,289 flops, the 72 new flops counted), 0
+unknown control samples on the patched RTL and netlist, SLVT 5.5% of 99,680
+cells, ``core_clk`` insertion 296.1 / 220.8 / 180.8 ps and skew 42.4 /
+39.4 / 39.5 ps at SS / TT / FF, idle power 3.7% (0.775 of 21.089 mW), 1,527
+of 1,527 Liberty arcs within 3%, and hold at the macro inputs +5.6 ps at
+FF.
+
 Tests of the scripts
 --------------------
 

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in
 it. Each finding below came with a failing case, and the plan was changed as
 stated. A second reading of the plan added S1 to S3. The last column names
-the test or run that covers the finding. Bench runs are the ``+test=`` runs
+the test or run that covers the finding. A review of the release 1.1 plan
+added E1 to E3. Bench runs are the ``+test=`` runs
 of ``tb/tpmi_tb.sv``, model tests are under ``model/tests``, and unit tests
 under ``tests/unit``.
 
@@ -151,3 +152,42 @@ under ``tests/unit``.
        with each candidate, and the engine uses s sigma^2 as its noise term.
      - Model test of the G = 4 sigma^2 I case; engine unit test over every
        scale; bench run ``limits``
+   * - E1
+     - major
+     - The release 1.1 sign-off configuration included the release 1.0
+       limits file: a configuration must include the locked limits file of
+       its own name, so the lock check failed on every run, and including
+       both files set each limit twice.
+     - ``signoff/tpmi_max_rank.toml`` includes the locked
+       ``signoff/tpmi_max_rank.limits.toml`` alone, whose limits equal
+       release 1.0's.
+     - The lock check of the release 1.1 configuration, which passes in
+       the whole runs of run 015
+   * - E2
+     - major
+     - The limit carried in the engines' context like the coherence: the
+       context grows from 39 to 41 bits, so the engines' metadata flops,
+       named by flat index, are rewired by name in both engines, on the
+       release's tightest setup and hold paths, and about 134 flops are
+       added.
+     - The context, Gram, projection and engines are not changed. The
+       scheduler holds a limit per score bank and passes it to the scan as
+       a registered level, valid until the scan frees the bank. The patch
+       adds 72 flops (plan, Release 1.1).
+     - The frozen check and its figures in the release run, run 015 (428
+       cells added, 72 of them flops, 44 removed, none resized or moved,
+       1,048 nets routed again);
+       bench run ``rank_traffic`` with both banks holding users of
+       different limits; model tests
+   * - E3
+     - minor
+     - ``MODE(3)`` = 0x11 (partial, limit 1) with the best candidate at
+       index 30: the interface page said ``MODE`` reads back 0x1 and the
+       scan picks 30, while the release 1.1 macro reads 0x11 and reports
+       the best of indices 0 to 27, so a testbench written from the
+       documents fails.
+     - The interface page and the plan are edited in place and mark what
+       is from release 1.1; the patches in ``eco/`` hold the RTL, model
+       and testbench changes.
+     - Bench runs ``rank_choice`` and ``rank_traffic`` and the ``MODE``
+       reads of run ``axi``, written from the edited interface page

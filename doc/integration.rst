@@ -10,7 +10,9 @@ listed at the end are the exact source of every shape and arc.
 
 Measured figures on this page come from the release run of 1.0, run 013,
 whose layout was built from commit 68f45be. Sizes, pin offsets and strap positions are fixed by the
-floorplan and are taken from the LEF abstract ``tpmi.lef``.
+floorplan and are taken from the LEF abstract ``tpmi.lef``. Release 1.1 is
+placed and connected the same way; the section Release 1.1 at the end says
+what changes for the SoC.
 
 Placing the row
 ---------------
@@ -576,3 +578,49 @@ register files rest on the macros' typical-only timing views, derated by
 10% each way, and are estimates. On the layout of
 run 013, ``make check-liberty`` found all 1,527 boundary arcs of the three
 views within 3% of flat timing (or within 1 ps where 3% is less).
+
+Release 1.1
+-----------
+
+Release 1.1 is the release 1.0 layout with a functional patch, so its LEF
+abstract is byte for byte that of release 1.0: the outline, the pins, their
+layers and offsets, the supply straps and the obstructions are unchanged,
+and so are the row pitch, the orientation and every connection above. What
+changes for the SoC:
+
+* Software sets each user's rank limit in ``MODE(u)`` bits [5:4] (interface
+  page, Register map). The reset value 0 keeps the release 1.0 behaviour,
+  and a limit written during an occasion applies from the user's next
+  port-0 sop.
+* The timing views are ``views/release_1_1/tpmi_ss.lib``, ``tpmi_tt.lib``
+  and ``tpmi_ff.lib``, written from the patched layout. The constraints,
+  netlist, SPEF and GDS of release 1.1 are written by ``make max-rank`` to
+  ``build/max_rank/views``.
+* ``core_clk`` of the patched layout, from ``make max-rank-own-checks`` in
+  run 015:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk``, run 015
+     - SS
+     - TT
+     - FF
+     - Limit
+   * - Insertion, latest sink
+     - 296.1 ps
+     - 220.8 ps
+     - 180.8 ps
+     - 350 ps
+   * - Skew
+     - 42.4 ps
+     - 39.4 ps
+     - 39.5 ps
+     - 80 ps
+
+The patch adds 72 flops (plan, Release 1.1), which the scan chains hold:
+chain 0 now has 3,289 flops, chain 6 3,254 and chain 7 1,641, and the scan
+ports and their order are unchanged. ``make max-rank-own-checks`` found
+all 1,527 of the boundary arcs of the three release 1.1 views within 3% of
+flat timing of the patched layout. Static drop and power are those of run
+015: 1.86% and 1.77% of drop on VDD and VSS, and 54.20 mW at TT.

@@ -503,23 +503,28 @@ still rebuilds release 1.0 exactly. The change is a set of patches in
 applies to a copy of the release sources in ``build/max_rank/src``.
 
 The copy is synthesized with the release's script and settings. The new
-netlist is compared with the release netlist function by function
-(``flow/functional_diff.py``): registers and macros are paired by name,
+netlist is compared with the release layout's own netlist, function by
+function (``flow/functional_diff.py``): registers and macros are paired by name,
 clock gates by the registers they clock, and every other net by its value
-over 4,096 random patterns of the registers, ports and macro outputs. A
+over two independent sets of 8,192 random patterns of the registers,
+ports and macro outputs, in blocks biased towards 0 and 1. A
 register, clock gate or macro input whose function changed gets the new
 logic, copied from the new netlist down to the first nets that the release
 netlist already has. Release logic that nothing needs any longer is
 removed. The patch is then applied to the release database
 (``flow/functional_patch.tcl``): the fill is taken out, every standing cell
 is locked, each new flop is put beside the nearest leaf buffer of its
-unit's clock gate and hung on that leaf net, the other new cells go into
+unit's clock gate that clocks flops and has taken fewer than two new ones,
+and hung on that leaf net, the other new cells go into
 free sites beside their logic, and each new flop is stitched into the chain
 of its clock domain ahead of the nearest standing flop. The touched nets
 are routed again incrementally. Timing is then repaired on extracted wires
 (``flow/functional_repair.tcl``) with every standing cell and net kept,
 except the data inputs of the flops whose clock leaves the patch loaded.
-The macros keep their 5 ps hold margin. Fill goes back in last.
+The macros keep their 5 ps hold margin. Fill goes back in last. After
+the patch and again after the fill, the patched layout's netlist is
+compared with the new netlist in the same way and must match it at every
+register, clock gate, macro and output.
 
 .. list-table:: Expected size of the change
    :header-rows: 1
@@ -575,7 +580,7 @@ The macros keep their 5 ps hold margin. Fill goes back in last.
        and the standing nets whose loads moved onto them
    * - Standing cells moved or resized
      - 0
-     - Every new cell found a free site within 13 um of its place
+     - Every new cell found a free site within 3 um of its place
 
 The plan's review expected about 40 flops. The register and the captured
 copy each need 16 entries, because every user keeps its own limit from its

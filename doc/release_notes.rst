@@ -1,6 +1,54 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds a rank limit for each user, so that the report never
+gives a rank above the maximum rank that the gNB has configured for it
+(maxRank of PUSCH-Config, 3GPP TS 38.331; TS 38.214, clause 6.1.1.1).
+``MODE(u)`` bits [5:4] hold the limit: 0 allows every rank, as release 1.0
+does, and 1 to 3 allow ranks up to that value. Every candidate of the
+coherence subset is still scored, so ``group_cycles``, ``user_cycles`` and
+the report latency are those of release 1.0 (215, 3,280 and 3,524 cycles).
+
+The release is made as a functional patch of the signed-off release 1.0
+layout (plan, section Release 1.1). It adds 72 flops and 356 other cells,
+removes 44 and moves none, and its LEF abstract equals that of release 1.0
+byte for byte, so the row and every connection stay as they are. The
+release 1.0 sources, scripts and views are unchanged, and the patches in
+``eco/`` hold the RTL, model and testbench changes. The release run, run 015
+(``runs/015_release_1_1.rst``), signed release 1.1 off at commit 4174a59.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Abstract (unchanged)
+     - ``views/tpmi.lef``
+   * - Timing models, functional mode
+     - ``views/release_1_1/tpmi_ss.lib``, ``tpmi_tt.lib``, ``tpmi_ff.lib``
+   * - Layout, netlist, parasitics and constraints
+     - ``make max-rank`` writes them to ``build/max_rank/views``
+
+Known limitations of release 1.1, beside those of release 1.0 below:
+
+* **Patch by random patterns.** The netlist difference matches logic by
+  random simulation, and the patched layout is checked the same way. The
+  proof that it equals the new netlist and the RTL is sign-off's equiv and
+  rtl checks; the equivalence checker's own proof of the patched layout was
+  inconclusive.
+* **Surviving mutants.** Seven of 43 mutants of the changed RTL change no
+  output and survive (verification page); the reason is argued, not proved.
+* **Typical-only macro views, sampled DRC, thin hold.** As in release 1.0.
+  Hold between standard cells at FF is +1.0 ps after the 10 ps hold
+  uncertainty, as in release 1.0.
+
+To rebuild both releases from a clean checkout, run ``make signoff``; to
+build release 1.1 from an existing release 1.0 layout, run
+``make max-rank``.
+
 Release 1.0
 -----------
 
@@ -12,7 +60,7 @@ run, run 013 (``runs/013_release_1_0.rst``).
 How to place and connect the row is described in the integration notes.
 
 Delivered views
----------------
+~~~~~~~~~~~~~~~
 
 ``make views`` writes the views to ``build/flow/views``. The LEF abstract
 and the Liberty files are also committed under ``views/``.
@@ -55,7 +103,7 @@ The corners are those of the ASAP7 standard-cell libraries. The SRAM and
 register-file views of the kit exist at TT alone.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * **Typical-only macro views.** The four SRAMs and two register files have
   timing views at TT only. Sign-off and the Liberty models derate them by
@@ -94,7 +142,7 @@ Known limitations
   floating-point channel only in the model's end-to-end test.
 
 Rebuilding the release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 You need the tools that the Tools page lists under Versions, and the ASAP7
 platform in ``$FLOW_HOME``. From a clean checkout, run:

@@ -129,6 +129,12 @@ workload run with every limit 0 gives the figures of release 1.0 (215,
 3,280 and 3,524 cycles), which the release 1.1 sign-off configuration holds
 as goals.
 
+Sign-off's checks on ``signoff/tpmi_max_rank.toml`` in run 015 gave 99.18%
+of lines and 98.60% of branches over the twelve runs, and caught 27 of the
+30 mutants drawn over all modules and 20 of 20 in control logic; every
+bench run also passed on the synthesized and the patched netlists from
+three random starts and from all ones.
+
 ``make max-rank-mutants`` (``scripts/max_rank_mutants.py``) makes 43
 mutants of the RTL lines that the release 1.1 patch adds, with eight
 operators (relational, constant, ``?:`` arms, slice, ``&&`` and ``||``,

@@ -12,3 +12,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 011_port_buffers,2026-12-21,15f017d,sign-off,0.0399,0.000,0.0010,0,0,16590,98747,flow again from placement with a buffer beside every signal port kept from repair and the views written without joint-input timing: SIGNOFF PASS with 29 checks passed and 5 not applicable; input pin capacitance at most 0.73 fF (was 23.5); Liberty 1527 of 1527 arcs within 3%; every own check passes
 012_macro_hold_margin,2026-12-21,3728df1,sign-off,0.0380,0.000,0.0010,0,0,16647,99296,whole make signoff from a fresh clone and an empty build: SIGNOFF PASS with 30 checks passed and 4 not applicable (rebuilt views equal); 5 ps hold margin at the macro inputs: +5.6 ps at FF (was +1.0); setup into the macros +662.5 ps at SS (was +652.7); 103 more hold buffers; every own check passes
 013_release_1_0,2026-12-21,68f45be,sign-off,0.0380,0.000,0.0010,0,0,16647,99296,release run of 1.0 from a fresh clone and an empty build: make signoff and signoff run --release both SIGNOFF PASS with 30 checks passed; layout byte-identical to run 012 and views equal to the committed ones; every own check passes
+014_max_rank_patch,2026-12-21,c37c80a,functional patch and partial sign-off,0.0380,0.000,0.0008,0,0,16704,99717,release 1.1 as a patch of the release 1.0 layout: 419 cells from the netlist difference (72 scan flops) and 46 repair buffers added; 44 removed; none moved or resized; 1029 nets routed again; the patched netlist matches the new synthesis after the patch and after the finish; bench and size and placement and routing and slack and exceptions and constrained and power passed and their figures were recorded
+015_release_1_1,2026-12-21,4174a59,sign-off,0.0380,0.000,0.0010,0,0,16702,99680,release run of 1.1 from a fresh clone and an empty build: release 1.0 rebuilt byte for byte and SIGNOFF PASS with every own check; release 1.1 first failed the clock slew at TT (32 new flops on one leaf) and after the fix (at most two new flops on a leaf) its whole run and its release run were SIGNOFF PASS with 31 checks passed and every own check passed in the same clone; 428 cells added and 44 removed and none moved; LEF equal to release 1.0
