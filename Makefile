@@ -15,6 +15,9 @@ FUNC_SDC = flow/tpmi_func.sdc
 SHIFT_SDC = flow/tpmi_shift.sdc
 
 include flow/settings.mk
+ifdef RELEASE_SETTINGS
+include $(RELEASE_SETTINGS)
+endif
 include tools/tools.mk
 
 export FLOW_HOME PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SET_RC_TCL PLACE_SITE
@@ -23,13 +26,14 @@ export CORE_UTILIZATION CORE_ASPECT_RATIO MACRO_HALO_PIN_SIDE MACRO_HALO
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING_LAYER IO_PLACER_H IO_PLACER_V
 export TAPCELL_DISTANCE TAP_CELL_NAME PDN_STRAP_PITCH PLACE_DENSITY NUM_CORES SCAN_CHAINS
 export FUNC_SDC SHIFT_SDC MACRO_HOLD_MARGIN_PS MACRO_SETUP_KEEP_PS
+export DIE_AREA_MAX MACRO_ARRANGEMENT MACRO_CHANNEL SCAN_BRANCH_ORDER
 
 .PHONY: synth floorplan scan place picture check-floorplan test
 
 # Synthesis
 synth: $(BUILD)/1_synth/tpmi.v
 
-$(BUILD)/1_synth/tpmi.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/settings.mk
+$(BUILD)/1_synth/tpmi.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/settings.mk $(RELEASE_SETTINGS)
 	@mkdir -p $(@D)
 	@echo "synth: $(words $(RTL_FILES)) RTL files"
 	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) SYNTH_DIR=$(@D) $(SYNTH_CMD) 2>&1 | tee $(@D)/synth.log
@@ -37,20 +41,20 @@ $(BUILD)/1_synth/tpmi.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/settings.
 # Floorplan, macros, pins, taps and power grid
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth/tpmi.v flow/floorplan.tcl flow/pdn.tcl flow/common.tcl $(FUNC_SDC)
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth/tpmi.v flow/floorplan.tcl flow/pdn.tcl flow/common.tcl $(FUNC_SDC) $(RELEASE_SETTINGS)
 	@echo "floorplan: from $<"
 	BUILD_DIR=$(BUILD) NETLIST=$< $(PNR_CMD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log
 
 # Scan flops
 scan: $(BUILD)/3_scan.odb
 
-$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan_swap.tcl flow/common.tcl
+$(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan_swap.tcl flow/common.tcl $(RELEASE_SETTINGS)
 	BUILD_DIR=$(BUILD) $(PNR_CMD) flow/scan_swap.tcl 2>&1 | tee $(BUILD)/3_scan.log
 
 # Placement, chains and placed timing
 place: $(BUILD)/4_place.odb
 
-$(BUILD)/4_place.odb: $(BUILD)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl
+$(BUILD)/4_place.odb: $(BUILD)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(RELEASE_SETTINGS)
 	BUILD_DIR=$(BUILD) $(PNR_CMD) flow/place.tcl 2>&1 | tee $(BUILD)/4_place.log
 
 # OpenROAD for extraction
@@ -60,7 +64,8 @@ OPENROAD ?= openroad
 check-floorplan: $(BUILD)/4_place.odb
 	python3 scripts/check_floorplan.py $(BUILD)/4_place.def \
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) \
-	  --utilization $(CORE_UTILIZATION) --pin-halo $(MACRO_HALO_PIN_SIDE) --halo $(MACRO_HALO) \
+	  --utilization $(CORE_UTILIZATION) $(if $(DIE_AREA_MAX),--die-area-max $(DIE_AREA_MAX)) \
+	  --pin-halo $(MACRO_HALO_PIN_SIDE) --halo $(MACRO_HALO) \
 	  --signal-layers $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) \
 	  --clock-layers $(MIN_CLK_ROUTING_LAYER)-$(MAX_CLK_ROUTING_LAYER)
 
@@ -95,7 +100,7 @@ print-%:
 # Clock trees, then timing repair at SS and FF
 cts: $(BUILD)/5_cts.odb
 
-$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl flow/common.tcl flow/settings.mk $(FUNC_SDC)
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl flow/common.tcl flow/settings.mk $(FUNC_SDC) $(RELEASE_SETTINGS)
 	BUILD_DIR=$(BUILD) $(PNR_CMD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log
 
 # Global route with setup repair, then detailed route
@@ -104,12 +109,16 @@ route: $(BUILD)/7_route.odb
 $(BUILD)/7_route.odb: $(BUILD)/5_cts.odb flow/route.tcl flow/corners.tcl flow/common.tcl $(FUNC_SDC)
 	BUILD_DIR=$(BUILD) $(PNR_CMD) flow/route.tcl 2>&1 | tee $(BUILD)/7_route.log
 
+# Global route alone, for floorplan trials
+groute:
+	BUILD_DIR=$(BUILD) ROUTE_GLOBAL_ONLY=1 $(PNR_CMD) flow/route.tcl 2>&1 | tee $(BUILD)/6_groute.log
+
 # ECO on the routed layout for the misses left on the wires as sign-off
 # extracts them
 EXTRACT = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl
 eco: $(BUILD)/7_eco.odb
 
-$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/common.tcl flow/settings.mk $(FUNC_SDC)
+$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl flow/corners.tcl flow/common.tcl flow/settings.mk $(FUNC_SDC) $(RELEASE_SETTINGS)
 	EXTRACT_DEF=$(BUILD)/7_route.def EXTRACT_SPEF=$(BUILD)/7_route.spef $(EXTRACT) 2>&1 | tee $(BUILD)/7_route_extract.log
 	BUILD_DIR=$(BUILD) $(PNR_CMD) flow/eco.tcl 2>&1 | tee $(BUILD)/7_eco.log
 
@@ -155,6 +164,7 @@ $(BUILD)/views/tpmi.gds: $(BUILD)/8_final.gds
 COMMITTED_VIEWS = tpmi.lef $(foreach corner,$(VIEW_CORNERS),tpmi_$(corner).lib)
 VIEWS_DIR ?= views
 update-views:
+	@mkdir -p $(VIEWS_DIR)
 	@for view in $(COMMITTED_VIEWS); do \
 	  if [ ! -s $(BUILD)/views/$$view ]; then echo "update-views: FAIL no $(BUILD)/views/$$view, run make views first"; exit 1; fi; \
 	  if [ ! $(BUILD)/views/$$view -nt $(BUILD)/8_final.odb ]; then echo "update-views: FAIL $(BUILD)/views/$$view is older than the layout"; exit 1; fi; \
@@ -166,18 +176,23 @@ update-views:
 
 # Layout picture of the final layout for the README. It reads the DEF as
 # it stands, so that drawing it never reruns the flow.
-layout-picture: runs/tpmi_layout.png
+LAYOUT_PICTURE ?= runs/tpmi_layout.png
+layout-picture: $(LAYOUT_PICTURE)
 picture: layout-picture
 
-runs/tpmi_layout.png: $(BUILD)/8_final.def flow/layout_picture.py
+$(LAYOUT_PICTURE): $(BUILD)/8_final.def flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py --def $< \
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) -o $@
 
-# Sign-off of both releases, one whole run at a time, and the own checks of
-# what sign-off does not measure on each layout, beside that release's run
-signoff: $(BUILD)/8_final.gds views max-rank
-	@mkdir -p $(CHECK_DIR) build/checks/max_rank
+# Sign-off of the three releases, one whole run at a time, and the own
+# checks of what sign-off does not measure on each layout, beside that
+# release's run. Releases 1.0 and 1.1 must first rebuild to their recorded
+# layouts.
+signoff: $(BUILD)/8_final.gds views max-rank dense-gds dense-views
+	@mkdir -p $(CHECK_DIR) build/checks/max_rank $(DENSE_CHECK_DIR)
 	@status=0; \
+	echo "signoff: releases 1.0 and 1.1 against their recorded layouts"; \
+	sha256sum -c flow/release_layouts.sha256 || status=1; \
 	$(MAKE) --no-print-directory own-checks > $(CHECK_DIR)/own-checks.log 2>&1 & \
 	checks=$$!; \
 	signoff run signoff/tpmi.toml --out build/signoff/tpmi || status=1; \
@@ -188,6 +203,11 @@ signoff: $(BUILD)/8_final.gds views max-rank
 	signoff run signoff/tpmi_max_rank.toml --out build/signoff/tpmi_max_rank || status=1; \
 	wait $$checks || status=1; \
 	cat build/checks/max_rank/own-checks.log; \
+	$(MAKE) --no-print-directory dense-own-checks > $(DENSE_CHECK_DIR)/own-checks.log 2>&1 & \
+	checks=$$!; \
+	signoff run signoff/tpmi_dense.toml --out build/signoff/tpmi_dense || status=1; \
+	wait $$checks || status=1; \
+	cat $(DENSE_CHECK_DIR)/own-checks.log; \
 	exit $$status
 
 .PHONY: cts route eco finish gds views update-views layout-picture signoff
@@ -460,3 +480,15 @@ runs/tpmi_max_rank_layout.png: $(MAX_RANK)/8_final.def flow/layout_picture.py
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) -o $@
 
 .PHONY: max-rank-picture
+
+# Release 2.0: the release 1.1 sources in a denser outline, laid out anew
+# by the release 1.0 flow with the settings of flow/dense.mk. Each stage
+# target of the flow is reached as dense-TARGET in its own build folder.
+DENSE ?= build/dense
+DENSE_CHECK_DIR ?= build/checks/dense
+DENSE_VARS = BUILD=$(DENSE) RELEASE_SETTINGS=flow/dense.mk RTL_FILES="$(MAX_RANK_RTL)" \
+  CHECK_DIR=$(DENSE_CHECK_DIR) CHECK_BENCH=$(MAX_RANK_SRC)/tb/tpmi_tb.sv VIEWS_DIR=views/release_2_0 \
+  LAYOUT_PICTURE=runs/tpmi_dense_layout.png
+
+dense-%: $(MAX_RANK_SRC)/applied
+	@$(MAKE) --no-print-directory $(DENSE_VARS) $*

@@ -68,6 +68,9 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+if {[info exists ::env(DIE_AREA_MAX)] && $::env(DIE_AREA_MAX) ne "" && $die_width * $die_height > $::env(DIE_AREA_MAX)} {
+  error [format "floorplan: die %.1f um2 is over %s um2" [expr {$die_width * $die_height}] $::env(DIE_AREA_MAX)]
+}
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -131,17 +134,44 @@ set srams [lsort -dictionary [lmap inst [$block getInsts] {
 if {[llength $srams] != 4} {
   error "floorplan: expected 4 fakeram_256x128, found [llength $srams]"
 }
-set orients {R0 MY R0 MY}
-foreach name $srams orient $orients index {0 1 2 3} {
-  if {$index == 2} {
-    set x [expr {$x + [dict get $widths gram]}]
+set arrangement columns
+if {[info exists ::env(MACRO_ARRANGEMENT)] && $::env(MACRO_ARRANGEMENT) ne ""} {
+  set arrangement $::env(MACRO_ARRANGEMENT)
+}
+if {$arrangement eq "columns"} {
+  set orients {R0 MY R0 MY}
+  foreach name $srams orient $orients index {0 1 2 3} {
+    if {$index == 2} {
+      set x [expr {$x + [dict get $widths gram]}]
+    }
+    if {$index % 2 == 0} {
+      set x [snap $x $site_width]
+    }
+    place_macro -macro_name $name -location [list $x $sram_y] -orientation $orient
+    puts [format "floorplan: S%d %s at %.3f %.3f %s" $index $name $x $sram_y $orient]
+    set x [expr {$x + $sram_width}]
   }
-  if {$index % 2 == 0} {
-    set x [snap $x $site_width]
+} elseif {$arrangement eq "block"} {
+  # Turn the SRAMs into a 2 x 2 block, flush north and centred west of the
+  # register files, with both rows' pins facing a channel between them
+  set block_width [expr {2 * $sram_height + 2 * $halo}]
+  set channel [expr {2 * $pin_halo + $::env(MACRO_CHANNEL)}]
+  set span [expr {$core_width - $regfile_width - $pin_halo - $east_gap}]
+  set left [snap [expr {$margin + ($span - $block_width) / 2}] $site_width]
+  set top_y [expr {floor(($margin + $core_height - $sram_width) / $track) * $track}]
+  set bottom_y [expr {floor(($top_y - $channel - $sram_width) / $track) * $track}]
+  set places [list \
+    [list $left $top_y R90] \
+    [list [snap [expr {$left + $sram_height + 2 * $halo}] $site_width] $top_y R90] \
+    [list $left $bottom_y R270] \
+    [list [snap [expr {$left + $sram_height + 2 * $halo}] $site_width] $bottom_y R270]]
+  foreach name $srams place $places index {0 1 2 3} {
+    lassign $place x y orient
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    puts [format "floorplan: S%d %s at %.3f %.3f %s" $index $name $x $y $orient]
   }
-  place_macro -macro_name $name -location [list $x $sram_y] -orientation $orient
-  puts [format "floorplan: S%d %s at %.3f %.3f %s" $index $name $x $sram_y $orient]
-  set x [expr {$x + $sram_width}]
+} else {
+  error "floorplan: unknown macro arrangement '$arrangement'"
 }
 
 # Place the register files at the east edge, stacked, pins west to the scorer
@@ -215,6 +245,10 @@ foreach inst [$block getInsts] {
   if {[$inst getOrient] eq "MY"} {
     set edge [end_cap_edge $box east $halo]
     create_blockage -region [list $edge $ly [expr {[um [$box xMax]] + $pin_halo}] $uy]
+  } elseif {[$inst getOrient] in {R90 R270}} {
+    # Rows run whole under a turned SRAM's pin side, with their taps, so its
+    # keep-out alone holds the band
+    continue
   } else {
     set edge [end_cap_edge $box west $halo]
     create_blockage -region [list [expr {[um [$box xMin]] - $pin_halo}] $ly $edge $uy]

@@ -51,6 +51,11 @@ add_pdn_stripe -grid srams -layer M8 -width $strap_width -spacing [expr {$pitch 
 add_pdn_connect -grid srams -layers {M4 M9} -cut_pitch 0.114 -max_columns $stack_cuts
 add_pdn_connect -grid srams -layers {M8 M9} -cut_pitch 0.114
 
+# Turned SRAMs have their M4 pins along the M9 straps, so reach them from M8
+if {[info exists ::env(MACRO_ARRANGEMENT)] && $::env(MACRO_ARRANGEMENT) eq "block"} {
+  add_pdn_connect -grid srams -layers {M4 M8} -cut_pitch 0.114 -max_columns $stack_cuts
+}
+
 # Reach the register files' M4 pins from the M9 straps alone. An M8 strap
 # over them blocks the stacks of the other net across about 5 um of pins.
 define_pdn_grid -macro -cells fakeregfile_64x64 -name regfiles -voltage_domains CORE -halo 0.001

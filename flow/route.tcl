@@ -47,6 +47,11 @@ report_tns -min
 report_clock_tree {ss ff}
 save_stage 6_groute
 
+# Stop at the global routes for a floorplan trial
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY) ne ""} {
+  exit
+}
+
 # Route in detail only on a global route that meets setup within 1% of the
 # period, since the detailed router neither repairs timing nor gains it back.
 set setup [worst_slack max]

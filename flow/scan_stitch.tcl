@@ -80,6 +80,24 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [serpentine $axi_flops $column_width]
 
+# Keep the flops of each clock-gate branch together in their chain, in the
+# order of the branch's first flop, because shift hops between branches
+# carry the skew between their trees into hold
+if {[info exists ::env(SCAN_BRANCH_ORDER)] && $::env(SCAN_BRANCH_ORDER) ne "" && $::env(SCAN_BRANCH_ORDER)} {
+  set hops 0
+  set index 0
+  foreach flops $chains {
+    set branches [dict create]
+    foreach inst $flops {
+      dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    lset chains $index [concat {*}[dict values $branches]]
+    incr hops [expr {[dict size $branches] - 1}]
+    incr index
+  }
+  puts "scan: flops kept by clock-gate branch, $hops hops between branches"
+}
+
 # End no chain on a flop that samples a port, since that is a synchronizing
 # stage for the sign-off crossing check.
 set index 0
