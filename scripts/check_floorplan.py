@@ -229,10 +229,14 @@ def check_outline(report, design, masters, args):
         faults.append(f"utilization {utilization:.1f}% against {args.utilization}% +- {args.utilization_tolerance}")
     report.check("utilization", faults, f"{utilization:.1f}% of {core_area:.0f} um2")
     aspect = (die[2] - die[0]) / (die[3] - die[1])
+    die_area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
     faults = []
     if not 1.8 <= aspect <= 2.2:
         faults.append(f"outline {aspect:.2f}:1, not about 2:1")
-    report.check("outline", faults, f"{(die[2] - die[0]) / dbu:.2f} x {(die[3] - die[1]) / dbu:.2f} um, {aspect:.2f}:1")
+    if args.die_area_max is not None and die_area > args.die_area_max:
+        faults.append(f"die {die_area:.1f} um2, over {args.die_area_max:g} um2")
+    report.check("outline", faults, f"{(die[2] - die[0]) / dbu:.2f} x {(die[3] - die[1]) / dbu:.2f} um, "
+                 f"{die_area:.1f} um2, {aspect:.2f}:1")
     return core
 
 
@@ -570,6 +574,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, default=54.0)
     parser.add_argument("--utilization-tolerance", type=float, default=2.0)
+    parser.add_argument("--die-area-max", type=float)
     parser.add_argument("--pin-halo", type=float, default=6.0)
     parser.add_argument("--halo", type=float, default=2.0)
     parser.add_argument("--signal-layers", default="M2-M7")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Small placed DEF in the tpmi floorplan, whole or with three faults."""
+"""Small placed DEF in the tpmi floorplan, whole, dense or with three faults."""
 
 import sys
 
@@ -27,6 +27,9 @@ def east(name):
 
 def main():
     broken = len(sys.argv) > 1 and sys.argv[1] == "broken"
+    dense = len(sys.argv) > 1 and sys.argv[1] == "dense"
+    utilization = 0.65 if dense else 0.54
+    step = 1 if dense else 2
     rows = 429
     sites = 4219
     core_w = sites * SITE
@@ -48,9 +51,9 @@ def main():
     for name, master, x, y, orient, (w, h) in macros:
         zones.append((x - 6.0, y - 2.0, x + w + 6.0, y + h + 2.0))
 
-    # cells row by row, clear of the keep-outs, to about 54% utilization
+    # cells row by row, clear of the keep-outs, to the utilization asked
     components = []
-    needed = 0.54 * core_w * core_h - 4 * SRAM[0] * SRAM[1] - 2 * REGFILE[0] * REGFILE[1]
+    needed = utilization * core_w * core_h - 4 * SRAM[0] * SRAM[1] - 2 * REGFILE[0] * REGFILE[1]
     area = 0.0
     row = 0
     while area < needed and row < rows:
@@ -63,7 +66,7 @@ def main():
                 continue
             components.append((f"fill_{len(components)}", CELL[0], x, y, "N"))
             area += CELL[1] * ROW
-            x += 2 * CELL[1]
+            x += step * CELL[1]
         row += 1
 
     # two flops a chain in the south-west rows, each under its clock

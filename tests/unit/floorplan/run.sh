@@ -46,5 +46,37 @@ else
   failed=$((failed + 1))
 fi
 
+# Pass a dense floorplan against its own start and die bound
+echo "floorplan test: dense floorplan"
+dense=(--utilization 65 --die-area-max 35000)
+python3 "$here/make_def.py" dense > "$work/dense.def"
+if python3 "$root/scripts/check_floorplan.py" "$work/dense.def" "${lefs[@]}" "${dense[@]}" > "$work/dense.log" 2>&1; then
+  echo "floorplan test: dense floorplan passes"
+  passed=$((passed + 1))
+else
+  cat "$work/dense.log"
+  echo "floorplan test: dense floorplan fails"
+  failed=$((failed + 1))
+fi
+
+# Fail the whole floorplan against the dense start and a die bound below it
+echo "floorplan test: whole floorplan against the dense targets"
+if python3 "$root/scripts/check_floorplan.py" "$work/whole.def" "${lefs[@]}" --utilization 65 --die-area-max 20000 \
+    > "$work/whole_dense.log" 2>&1; then
+  cat "$work/whole_dense.log"
+  echo "floorplan test: whole floorplan passes the dense targets"
+  failed=$((failed + 1))
+elif grep -q "utilization 5[0-9.]*% against 65.0% +- 2.0" "$work/whole_dense.log" \
+    && grep -q "die [0-9.]* um2, over 20000 um2" "$work/whole_dense.log" \
+    && grep -q "^6 passed, 2 failed$" "$work/whole_dense.log"; then
+  grep "^FAIL\|^     " "$work/whole_dense.log"
+  echo "floorplan test: whole floorplan fails the dense start and die bound"
+  passed=$((passed + 1))
+else
+  cat "$work/whole_dense.log"
+  echo "floorplan test: whole floorplan fails the dense targets for another reason"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
