@@ -221,10 +221,13 @@ if {[string match *.def $::env(DESIGN)]} {
   read_verilog $::env(DESIGN)
   link_design tpmi
 }
+
+# Read the parasitics ahead of the constraints, as sign-off does, because
+# the port budgets follow the clock tree's arrivals on the extracted wires
+read_spef $::env(SPEF_$upper)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_[string toupper $mode])
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF_$upper)
 puts "macro_hold: $mode $corner: design, constraints and parasitics read"
 
 # Leave open the SE pin of every clock gate that the constraints hold at 1.
@@ -242,6 +245,11 @@ foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
 if {[llength $held]} {
   set_logic_dc $held
   puts "macro_hold: $mode $corner: SE left open on [llength $held] clock gates held at 1"
+
+  # Read the constraints again, so that the port budgets take the mean
+  # arrival over the registers behind those gates too, as sign-off does
+  read_sdc $::env(SDC_[string toupper $mode])
+  set_propagated_clock [all_clocks]
 }
 
 # Stop on a driver of a loaded net that the parasitics leave out. Unused
