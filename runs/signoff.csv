@@ -18,6 +18,25 @@ tpmi,setup_slack_ns,0.042689
 tpmi,synth_cells,88669
 tpmi,timed_endpoints,101464
 tpmi,wire_length_um,576499
+tpmi_dense,bench_group_cycles,215
+tpmi_dense,bench_idle_end_ns,22206
+tpmi_dense,bench_idle_start_ns,19206
+tpmi_dense,bench_load_end_ns,19158
+tpmi_dense,bench_load_start_ns,516
+tpmi_dense,bench_report_latency_cycles,3524
+tpmi_dense,bench_user_cycles,3280
+tpmi_dense,cell_area_um2,16487.8
+tpmi_dense,core_area_um2,33851.8
+tpmi_dense,die_area_um2,34699.4
+tpmi_dense,excepted_endpoints,0
+tpmi_dense,exceptions,2
+tpmi_dense,hold_slack_ns,0.001104
+tpmi_dense,period_ns,1
+tpmi_dense,power_mw,53.9399
+tpmi_dense,setup_slack_ns,0.034794
+tpmi_dense,synth_cells,88919
+tpmi_dense,timed_endpoints,101776
+tpmi_dense,wire_length_um,543382
 tpmi_max_rank,bench_group_cycles,215
 tpmi_max_rank,bench_idle_end_ns,22206
 tpmi_max_rank,bench_idle_start_ns,19206
