@@ -227,9 +227,11 @@ on every path that ends at a macro input. ``check-macro-hold`` runs
 each mode and corner: ``func`` and ``shift``, at SS and at FF. The
 sessions run side by side, as many as ``CHECK_THREADS`` allows, and take
 about 5 minutes together on the final layout with four threads. Each one
-reads the DEF, the corner's Liberty, the mode's constraints and the SPEF,
-propagates the clocks after the constraints as sign-off does, and keeps the
-derates of the constraints. It stops when a driver of a loaded net has no
+reads the DEF, the corner's Liberty, the SPEF and then the mode's
+constraints, propagates the clocks after the constraints as sign-off does,
+and keeps the derates of the constraints. The parasitics come first
+because the port budgets follow the mean arrival of the clock tree on the
+extracted wires. It stops when a driver of a loaded net has no
 parasitics.
 
 The macro inputs are the data, address, mask and enable pins of the four
@@ -266,10 +268,15 @@ Note that OpenROAD disables the rising ``CLK`` to ``GCLK`` arc of an
 integrated clock gate whose ``SE`` pin is held at 1, so in shift mode no
 register or macro behind a gate would see the rising edge, and no path
 would end at a macro input. The sessions therefore set every such ``SE``
-pin to logic don't-care after reading the constraints. The gate is
+pin to logic don't-care after reading the constraints, and read the
+constraints again, so that the port budgets take the mean arrival over the
+registers behind those gates too. The gate is
 transparent in shift mode, and the arc is timed as it is in silicon. The
 setup and hold checks of ``SE`` itself are then timed in shift mode too,
-and can show in the ``other`` columns.
+and can show in the ``other`` columns. Before commit 3658200 the sessions
+read the constraints first and once, so their port budgets came out early
+and, on the release 2.0 layout, ``hold other`` read -7.8 ps at FF in shift
+where sign-off read +1.1 ps (run 017).
 
 Worst paths
 ~~~~~~~~~~~

@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in
 it. Each finding below came with a failing case, and the plan was changed as
 stated. A second reading of the plan added S1 to S3. The last column names
 the test or run that covers the finding. A review of the release 1.1 plan
-added E1 to E3. Bench runs are the ``+test=`` runs
+added E1 to E3, and a review of the release 2.0 plan D1 to D5. Bench runs are the ``+test=`` runs
 of ``tb/tpmi_tb.sv``, model tests are under ``model/tests``, and unit tests
 under ``tests/unit``.
 
@@ -191,3 +191,57 @@ under ``tests/unit``.
        and testbench changes.
      - Bench runs ``rank_choice`` and ``rank_traffic`` and the ``MODE``
        reads of run ``axi``, written from the edited interface page
+   * - D1
+     - major
+     - The second arrangement to compare, the four SRAMs turned in a north
+       band: turned, each SRAM is 84 um wide, so four need 348 um with
+       keep-outs in a 260 um core, and even three take the whole width.
+     - The plan compares arrangements that fit: the release 1.0 columns,
+       and the SRAMs turned at most two side by side, here a 2 x 2 block
+       flush north with the pins of both rows facing a channel. The
+       floorplan check holds the chosen orientations (N FN N FN, back to
+       back, flush north).
+     - The placed and globally routed trials of both arrangements in run
+       016; ``make dense-check-floorplan`` on the placed design, in CI
+   * - D2
+     - major
+     - Routing demand scaled by the die ratio (1.09): the macros and
+       keep-outs (about 9,490 um2) do not shrink, so the area for standard
+       cells falls from 31,353 to 24,314 um2, demand rises 1.13 times, and
+       across an SRAM pair of the release 1.0 arrangement 1.16 times.
+     - The plan reads release 1.0's global-route usage by layer and its
+       tightest region, scales them by the area left to standard cells and
+       at the SRAM-pair cuts, and sets a pass line for the trials: no
+       overflow against the derated capacity.
+     - Global-route usage by layer, overflow and tightest region of
+       release 1.0 and of every trial in run 016 (plan, Release 2.0)
+   * - D3
+     - major
+     - The statement's outline starts at 54% utilization and the floorplan
+       check holds 54% within 2 points, while 35,000 um2 forces a start
+       of about 66%, so a plan that claims every release 1.0 item at the
+       new outline contradicts itself.
+     - The 54% start stays the outline specification of release 1.0.
+       Release 2.0 states its own start, 65%, and its floorplan check
+       holds that figure and the 35,000 um2 bound; every target of the
+       statement's list still holds.
+     - ``make dense-check-floorplan`` (65.7% at placement, 34,699.4 um2),
+       in CI; its test fails the 54% floorplan against the dense start and
+       a die bound below it; ``make check-floorplan`` of release 1.0
+       unchanged
+   * - D4
+     - minor
+     - Height below the SRAM columns: release 1.0's 57 um is 143.10 - 84 -
+       2 um of keep-out, the same count in a 130 um core gives 44 um, not
+       46, and the south band loses about 30% of its area while its logic
+       stays.
+     - The plan quotes 44 um and budgets the south band's logic against
+       its area.
+     - South-band density of each trial in run 016 (44.1 um and 68.0% at
+       the chosen outline, against 53.1 um and 54.7% in release 1.0)
+   * - D5
+     - minor
+     - The plan quoted 99,680 placed cells for release 1.0, which is
+       release 1.1's count (run 015); release 1.0 has 99,296 (run 013).
+     - Both counts are quoted with their release.
+     - None needed

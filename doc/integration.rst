@@ -12,7 +12,9 @@ Measured figures on this page come from the release run of 1.0, run 013,
 whose layout was built from commit 68f45be. Sizes, pin offsets and strap positions are fixed by the
 floorplan and are taken from the LEF abstract ``tpmi.lef``. Release 1.1 is
 placed and connected the same way; the section Release 1.1 at the end says
-what changes for the SoC.
+what changes for the SoC. Release 2.0 has a smaller outline and its own
+abstract; the section Release 2.0 gives its size, pitch, offsets and clock
+figures.
 
 Placing the row
 ---------------
@@ -624,3 +626,158 @@ ports and their order are unchanged. ``make max-rank-own-checks`` found
 all 1,527 of the boundary arcs of the three release 1.1 views within 3% of
 flat timing of the patched layout. Static drop and power are those of run
 015: 1.86% and 1.77% of drop on VDD and VSS, and 54.20 mW at TT.
+
+Release 2.0
+-----------
+
+Release 2.0 has the function and the register map of release 1.1 in a
+smaller outline, laid out anew. Its abstract ``views/release_2_0/tpmi.lef``
+replaces ``tpmi.lef``: the pins keep their names, order, layers, sides and
+east-to-west pairing, and the supply straps and obstructions follow the
+same scheme, but the outline, every offset and the row pitch change. What
+stays is everything above that the tables of this section do not replace:
+orientation R0 for every copy, abutment with no gap, the clocks, resets,
+power scheme, timing budgets and test. The register map and the report
+chain are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+   * - Macro width x height (LEF ``SIZE``)
+     - 262.278 x 132.300 um
+   * - Row pitch, copies abutted
+     - 262.278 um (eight copies: 2,098.2 um, 202.2 um less than release 1.1)
+   * - Outline in placement sites
+     - 4,857 sites of 0.054 um by 490 rows of 0.27 um
+
+Place copy k (0 to 7, west to east) with its origin at (x0 + 262.278 k,
+y0). Each east pin is at its west partner's y offset, as before.
+
+.. list-table:: West pins of release 2.0, east partners at the same offsets
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Pins
+     - Offset (um)
+   * - ``srs_in_carrier[2:0]``
+     - 34.476 to 35.628
+   * - ``srs_in_eop``
+     - 36.176
+   * - ``srs_in_re[31:0]``
+     - 36.780 to 54.608
+   * - ``srs_in_rxport[1:0]``
+     - 55.212 to 55.760
+   * - ``srs_in_sop``
+     - 56.364
+   * - ``srs_in_user[3:0]``
+     - 56.912 to 58.668
+   * - ``srs_in_valid``
+     - 59.216
+   * - ``rpt_in_data[63:0]``
+     - 59.820 to 96.080
+   * - ``rpt_in_ready``
+     - 96.684
+   * - ``rpt_in_valid``
+     - 97.232
+
+.. list-table:: South pins of release 2.0
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Pins
+     - Offset (um)
+   * - ``s_axi_araddr[11:0]``
+     - 67.788 to 74.128
+   * - ``s_axi_arready``
+     - 74.700
+   * - ``s_axi_arvalid``
+     - 75.280
+   * - ``s_axi_awaddr[11:0]``
+     - 75.852 to 82.192
+   * - ``s_axi_awready``
+     - 82.764
+   * - ``s_axi_awvalid``
+     - 83.344
+   * - ``s_axi_bready``
+     - 83.916
+   * - ``s_axi_bresp[1:0]``
+     - 84.496 to 85.068
+   * - ``s_axi_bvalid``
+     - 85.648
+   * - ``s_axi_rdata[31:0]``
+     - 86.220 to 104.080
+   * - ``s_axi_rready``
+     - 104.652
+   * - ``s_axi_rresp[1:0]``
+     - 105.232 to 105.804
+   * - ``s_axi_rvalid``
+     - 106.384
+   * - ``s_axi_wdata[31:0]``
+     - 106.956 to 124.816
+   * - ``s_axi_wready``
+     - 125.388
+   * - ``s_axi_wstrb[3:0]``
+     - 125.968 to 127.692
+   * - ``s_axi_wvalid``
+     - 128.272
+   * - ``axi_rst_n``
+     - 128.844
+   * - ``axi_clk``
+     - 130.000
+   * - ``core_clk``
+     - 131.152
+   * - ``core_rst_n``
+     - 133.452
+   * - ``scan_en``
+     - 134.032
+   * - ``scan_in[7:0]``
+     - 134.604 to 138.640
+   * - ``scan_out[7:0]``
+     - 139.212 to 143.248
+
+The layers, the alternation between them and the pin pitches are those of
+release 1.0, and ``core_clk`` stays at the centre of the south edge.
+
+``core_clk`` of the release 2.0 layout, from ``make dense-own-checks`` in
+run 017, over all 22,815 sinks, the 8 macro clock pins included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk``, run 017
+     - SS
+     - TT
+     - FF
+     - Limit
+   * - Insertion, latest sink
+     - 277.8 ps
+     - 203.3 ps
+     - 163.8 ps
+     - 350 ps
+   * - Earliest sink
+     - 239.9 ps
+     - 174.9 ps
+     - 137.0 ps
+     -
+   * - Skew
+     - 37.9 ps
+     - 28.4 ps
+     - 26.7 ps
+     - 80 ps
+
+Sign-off's mean arrivals in run 017 were 251.1, 184.6 and 148.9 ps for
+``core_clk`` and 280.3, 204.6 and 162.0 ps for ``axi_clk`` at SS, TT and
+FF. ``axi_clk`` now arrives up to 29 ps after ``core_clk`` (8 ps in
+release 1.0); the Liberty views time the paths between the clocks with
+it.
+
+The timing views are ``views/release_2_0/tpmi_ss.lib``, ``tpmi_tt.lib`` and
+``tpmi_ff.lib``. ``make dense-own-checks`` found all 1,527 boundary arcs of
+the three views within 3% of flat timing of the release 2.0 layout. The
+netlist, SPEF, GDS and the constraints of both modes are written by ``make
+dense-views`` to ``build/dense/views``. The scan chains hold 3,258 or 3,259
+flops on chains 0 to 6 and 1,641 on chain 7, with the scan ports and their
+order unchanged. Static drop is 1.86% on VDD and 1.77% on VSS, and power
+53.94 mW at TT, in run 017.

@@ -591,6 +591,197 @@ the release's pins, pin order, outline and placement, with the removed
 cells listed, and bounds the cells added, removed, resized and moved and
 the nets routed again from this table.
 
+Release 2.0 *(release 2.0)*
+---------------------------
+
+Release 2.0 is the release 1.1 function, maximum rank included, laid out
+anew in a smaller outline so that the SoC's row of eight macros shrinks.
+It is built from the release 1.1 copy of the sources (``build/max_rank/src``)
+with the release's synthesis script and settings, and runs the release 1.0
+flow in ``build/dense`` with the settings of ``flow/dense.mk``
+(``make dense-TARGET`` reaches any flow or check target there). Releases
+1.0 and 1.1 stay as they are: the shared scripts take the new settings only
+when they are given, and ``make signoff`` holds both releases to their
+recorded DEF hashes before it signs them off.
+
+Outline
+~~~~~~~
+
+The die area must stay at or below 35,000 um2 in a rectangle of about 2:1.
+Utilization counts as for release 1.0. The release 1.1 netlist has 15,699
+um2 of cells with scan flops, the macros take 6,086 um2 and the taps about
+120 um2, so 65% needs 33,852 um2 of core: 260.12 x 130.14 um, in a die of
+262.28 x 132.30 um (34,699 um2, 1.98:1, 17% below release 1.0). The 54%
+start stays the outline specification of release 1.0. Release 2.0 starts at
+65%, and its floorplan check holds that figure within 2 points and the die
+to 35,000 um2. Placement brings it to about 66%, and the tree and the hold
+repair to about 68%. For comparison, release 1.0 has 99,296 placed cells
+(run 013) and release 1.1 99,680 (run 015).
+
+The macros and their keep-outs (about 9,500 um2) do not shrink, so the area
+left to standard cells falls from 31,353 to 24,314 um2 (1.29 times
+denser). The placer's target density goes from 0.60 to 0.74 with it. The
+SRAM columns are 84 um tall: in a core 130.14 um tall they leave 44 um
+below their 2 um keep-out (57 um in release 1.0), so the south band loses
+about 30% of its area while its logic (AXI slave, register file of MODE,
+reset pipeline, unit clock gates and the engines' lower halves) stays. At
+placement the band is about 68% standard cells, against 55% in release 1.0.
+
+Routing
+~~~~~~~
+
+Release 1.0's first global route (M2 to M7, capacity derated by 25%) used
+14.7%, 20.3%, 28.5%, 11.4%, 27.2% and 10.3% of M2 to M7 (18.8% in all),
+with no overflow. Its tightest region, 79% of what detailed routing can
+fill, lay in the band below the SRAM pairs. Wire length falls about as the
+square root of the area left to standard cells (0.88), while capacity on M2
+to M4, which the macros block, falls with that area (0.78) and capacity on
+M5 to M7 with the core (0.83). Usage should therefore rise about 1.13 times
+on M2 to M4 and 1.06 times on M5 to M7, to about 21% in all, and by about
+1.16 at the cuts between an SRAM pair and the south edge, where the crossing
+nets stay (S3's read data, the broadcast to the engines, the estimator's
+writes and both chains): about 92% in the tightest region.
+
+The pass line for the trials is no global-route overflow against the
+derated capacity, with the tightest region under 100%, after the tree,
+hold repair and setup repair on global routes at the release's clock and
+constraints.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Two arrangements fit. Four turned SRAMs (84 um wide) need 348 um with keep-outs, more than the core, so
+turned SRAMs stand at most two side by side.
+
+* Columns: the release 1.0 arrangement, two back-to-back pairs flush with
+  the north edge, pins facing outward (S0 to the estimator, S1 and S2 to
+  the Gram channel, S3 to the engines).
+* Block: the SRAMs turned, in a 2 x 2 block flush north and centred west of
+  the register files, the top pair's pins facing south and the bottom
+  pair's north, into a 16 um channel between them.
+
+Both were placed, given their trees and globally routed with the release's
+flow (run 016):
+
+.. list-table:: Floorplan trials (run 016)
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Figure
+     - Release 1.0
+     - Columns 66%
+     - Block 66%
+     - Columns 65%
+     - Expected
+   * - Die (um)
+     - 287.55 x 145.26
+     - 260.28 x 131.22
+     - 260.28 x 131.22
+     - 262.28 x 132.30
+     -
+   * - Usage M2 / M3 / M4 (%)
+     - 14.7 / 20.3 / 28.5
+     - 17.3 / 24.0 / 32.6
+     - 20.8 / 25.4 / 37.1
+     - 16.5 / 23.7 / 32.0
+     - 16.6 / 22.9 / 32.2
+   * - Usage M5 / M6 / M7 (%)
+     - 11.4 / 27.2 / 10.3
+     - 13.9 / 33.3 / 13.8
+     - 15.3 / 32.6 / 13.4
+     - 13.8 / 32.0 / 13.0
+     - 12.1 / 28.8 / 10.9
+   * - Usage in all (%)
+     - 18.8
+     - 22.5
+     - 24.1
+     - 21.9
+     - about 21
+   * - Overflow (tracks)
+     - 0
+     - 4
+     - 4
+     - 0
+     - 0
+   * - Tightest region (%)
+     - 79
+     - 81
+     - 87
+     - 87
+     - about 92
+   * - South band, standard cells (%)
+     - 55
+     - 69
+     - 69
+     - 68
+     -
+   * - Setup at SS after the tree (ps)
+     - +8.9
+     - +3.2
+     - +13.6
+     - +1.9
+     -
+   * - Setup at SS, global routes (ps)
+     - +28.0
+     - +39.2
+     - +29.5
+     - +12.1
+     -
+   * - Hold at FF, global routes (ps)
+     - -29.3
+     - -22.9
+     - -27.9
+     - -0.4
+     -
+
+The hold figures on global routes come before the ECO, which repairs hold
+on extracted wires. The block arrangement routes no better: it uses more
+of every layer up to M5, its tightest region lies in the south band below
+the block, and its bottom pair's read data must climb over the bottom
+SRAMs to reach the Gram unit. The columns keep the release 1.0 data flow.
+The estimator writes S0 from the west, the Gram unit gathers its 512 bits
+from the faces of S1 and S2 and from S0 and S3 through the band below,
+and S3 faces the engines it feeds. Their pins need no new power
+connection, since the SRAMs' M4 supply pins still cross the M9 straps.
+Release 2.0 uses the columns. At 66% both arrangements overflowed by 4
+tracks in single gcells, so the outline takes the 65% start, which
+clears the overflow and keeps the die at 34,699 um2.
+
+Pins and chains
+~~~~~~~~~~~~~~~
+
+West and east pins keep the order and layers of release 1.0 (M4 and M6),
+each east pin at its west partner's y offset. The band of 110 pins, 63 um
+long, stays centred on each edge, across from the chain logic: the
+placement puts the SRS chain's input stages (135 cells) against the
+west band, and the report chain (396 cells) along the east edge, from the
+east band up to the scorer. South pins stay on M5 and M7, ``core_clk`` at the centre. Scan
+keeps 8 chains (chain 7 for ``axi_clk``), stitched by location after
+placement, and within each chain the flops of a clock-gate branch are kept
+together, in the order of the branch's first flop. Scan hops between
+branches, whose trees differ by up to the skew, were release 1.0's worst
+hold paths at FF (+1.0 ps). Each chain of release 2.0 has about 220 of
+them, 1,554 in all.
+
+Power
+~~~~~
+
+The grid keeps the release 1.0 scheme: M1 and M2 rails, M9 strap pairs,
+M8 straps over the SRAMs and stacked vias of at most four cuts. The same
+power in 0.78 times the area for standard cells raises the drop from 1.86%
+to about 2.4% at the 12.96 um pitch of release 1.0, inside the 3% limit.
+A finer pitch would add stacks through M2 to M7, where the layout is now
+tighter, so the pitch stays at 12.96 um.
+
+Hold margins
+~~~~~~~~~~~~
+
+The macro inputs keep their 5 ps hold margin at SS and FF. Between
+standard cells, release 1.0's ECO kept 1 ps, and the flow's FF hold after
+it (+1.05 ps) and sign-off's (+1.01 ps) differed by 0.04 ps, so the spread
+between the flow's timing and sign-off's at FF is well inside 1 ps and
+release 2.0 keeps the 1 ps margin.
+
 Unit interfaces
 ---------------
 

@@ -1,6 +1,48 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the function of release 1.1, rank limit included, in a
+smaller outline: 262.28 x 132.30 um (34,699 um2), 17% less die area than
+releases 1.0 and 1.1, so that the SoC's row of eight copies is 202 um
+shorter. It is a new layout from the same sources, laid out by the release
+1.0 flow with settings of its own (plan, section Release 2.0): the SRAM
+columns of release 1.0 in a core at 65% utilization, the scan flops of
+each clock-gate branch kept together in their chain, and the release 1.0
+power grid. The RTL, register map, report word and throughput are those of
+release 1.1 (215, 3,280 and 3,524 cycles). Releases 1.0 and 1.1 stay as
+they are, and ``make signoff`` rebuilds both byte for byte before it signs
+off all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Abstract
+     - ``views/release_2_0/tpmi.lef``
+   * - Timing models, functional mode
+     - ``views/release_2_0/tpmi_ss.lib``, ``tpmi_tt.lib``, ``tpmi_ff.lib``
+   * - Layout, netlist, parasitics and constraints
+     - ``make dense-views`` writes them to ``build/dense/views``
+
+The abstract is new: the outline, every pin offset and the row pitch
+change, and the pins keep their names, order, layers and sides. The
+integration notes, section Release 2.0, give what changes for the SoC.
+
+Known limitations of release 2.0, beside those of releases 1.0 and 1.1:
+
+* **Thin hold, as before.** Hold between standard cells at FF is +1.1 ps
+  after the 10 ps hold uncertainty, on a scan hop between two clock-gate
+  branches. The macro inputs keep their 5 ps margin (+5.4 ps at FF).
+* **Tighter routing.** Global routing uses 21.9% of the derated capacity
+  and its tightest region 87% of what detailed routing can fill, against
+  18.8% and 79% in release 1.0. The trials that led to the outline are in
+  run 016.
+* **Typical-only macro views and sampled DRC.** As in release 1.0.
+
 Release 1.1
 -----------
 
