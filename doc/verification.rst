@@ -172,6 +172,20 @@ index than one outside it, so such a tie resolves the same with or without
 the limit, and an off-by-one at the bound shows instead in the reports
 where candidate 28, 50 or 57 is the best overall.
 
+Release 2.0
+-----------
+
+Release 2.0 is built from the release 1.1 copy of the sources, which it
+does not change, so the model, unit and bench results of release 1.1 stand
+for it, and the testbench files are those of release 1.1. Sign-off's
+checks on ``signoff/tpmi_dense.toml`` in run 017 gave 99.18% of lines and
+98.60% of branches over the twelve runs, caught 27 of the 30 mutants drawn
+over all modules and 20 of 20 in control logic, with the three survivors
+of release 1.0, and passed every bench run on the synthesized and the
+routed netlists from three random starts and from all ones. The
+equivalence checker proves the placed netlist of release 2.0 equal to the
+release 1.1 RTL (``make dense-equiv``, in CI).
+
 Known weaknesses
 ----------------
 
