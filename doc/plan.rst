@@ -591,8 +591,8 @@ the release's pins, pin order, outline and placement, with the removed
 cells listed, and bounds the cells added, removed, resized and moved and
 the nets routed again from this table.
 
-Release 2.0 *(release 2.0)*
----------------------------
+Release 2.0
+-----------
 
 Release 2.0 is the release 1.1 function, maximum rank included, laid out
 anew in a smaller outline so that the SoC's row of eight macros shrinks.
@@ -640,7 +640,12 @@ M5 to M7 with the core (0.83). Usage should therefore rise about 1.13 times
 on M2 to M4 and 1.06 times on M5 to M7, to about 21% in all, and by about
 1.16 at the cuts between an SRAM pair and the south edge, where the crossing
 nets stay (S3's read data, the broadcast to the engines, the estimator's
-writes and both chains): about 92% in the tightest region.
+writes and both chains): about 92% in the tightest region. The block
+of turned SRAMs leaves the same area to standard cells, so the same
+factors hold for the die as a whole, but its channel takes the 1,068 pins
+of all four SRAMs over 172 um, and the read data of the bottom pair must
+cross the bottom SRAMs on M5 and up to reach the Gram unit, so it should
+load M5 and the channel's mouths more than the columns do.
 
 The pass line for the trials is no global-route overflow against the
 derated capacity, with the tightest region under 100%, after the tree,
