@@ -492,3 +492,6 @@ DENSE_VARS = BUILD=$(DENSE) RELEASE_SETTINGS=flow/dense.mk RTL_FILES="$(MAX_RANK
 
 dense-%: $(MAX_RANK_SRC)/applied
 	@$(MAKE) --no-print-directory $(DENSE_VARS) $*
+
+# Proofs of the mutant survivors
+include formal/formal.mk
