@@ -58,10 +58,10 @@ Coverage and mutants
 Sign-off's coverage check passes at 99.16% of lines and 98.57% of branches
 over all runs of the testbench. Its mutant check catches 27 of the 30
 mutants drawn over all modules and 20 of the 20 drawn in control logic. The
-three survivors change no output, for the reasons below. Each reason was
-shown by a bounded proof (sby with abc pdr) on a scratch copy of the unit
-with the mutant, with a cover run to show that the property was not
-vacuous. The proof files are not kept in the repository.
+three survivors change no output, for the reasons below. ``make
+mutant-proofs`` proves each reason (``formal/README.rst``), on a scratch
+copy of the unit with the mutant, and runs a seeded bad mutant or a cover
+beside each proof to show that it is not vacuous.
 
 .. list-table::
    :header-rows: 1
@@ -74,9 +74,11 @@ vacuous. The proof files are not kept in the repository.
      - Engine 1 never takes a rank-4 candidate, because a rank-4 candidate
        needs 10 entry cycles and both engines are ready by then, so the
        lower index takes it. For ranks 1 to 3 the product on that lane is 0
-       and bit 30 of its complement is already 1. The first step was
-       proved; the second is argued from the code, because the proof with
-       the data path did not finish.
+       and bit 30 of its complement is already 1. Proved in four steps:
+       engine 1 is never offered a rank-4 candidate, entry (4,1) of every
+       other candidate is zero, lane 1 then never takes the complement of
+       a product with bit 30 set, and a lane that never does equals the
+       mutated one.
    * - ``tpmi_est_average`` line 227, lane-7 compare inverted
      - The write address it loads early is read only with a write valid,
        and every lane-7 round follows a round on another lane with the same
@@ -160,10 +162,14 @@ The seven survivors change no output:
      - ``scan_limit`` is read only while a scan result is valid, which
        needs a scan start after the reset, and the start loads it.
 
-These reasons are argued from the code. Assertions that the loaded value
-is stable and equals the bank's limit held over every bench run on a
-scratch copy of an earlier form of the scheduler, which loaded the same
-value through an indexed part-select. They are not proved.
+``make mutant-proofs`` proves the ``scan_limit`` survivor outright. It
+proves the six scheduler survivors equal to the scheduler under two
+assumptions: that the estimator writes a user's captured limit only while
+the user is not busy, which it proves on the estimator, and that the
+scorer loads a bank's limit and gives its done only between the read of
+the last group of the bank's user and that done (W). W is argued from the
+path through the channel buffer, Gram unit, projection and engines, and
+is not proved, so these six survivors stay open as proved only under W.
 No testbench can reach them, since the bench sees only the ports.
 
 A tie between candidates 27 and 28 cannot be built from a channel, since
