@@ -14,7 +14,8 @@ each clock-gate branch kept together in their chain, and the release 1.0
 power grid. The RTL, register map, report word and throughput are those of
 release 1.1 (215, 3,280 and 3,524 cycles). Releases 1.0 and 1.1 stay as
 they are, and ``make signoff`` rebuilds both byte for byte before it signs
-off all three.
+off all three. The release run, run 018 (``runs/018_release_2_0.rst``),
+signed release 2.0 off at commit 116f259.
 
 .. list-table::
    :header-rows: 1

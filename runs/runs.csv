@@ -16,3 +16,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 015_release_1_1,2026-12-21,4174a59,sign-off,0.0380,0.000,0.0010,0,0,16702,99680,release run of 1.1 from a fresh clone and an empty build: release 1.0 rebuilt byte for byte and SIGNOFF PASS with every own check; release 1.1 first failed the clock slew at TT (32 new flops on one leaf) and after the fix (at most two new flops on a leaf) its whole run and its release run were SIGNOFF PASS with 31 checks passed and every own check passed in the same clone; 428 cells added and 44 removed and none moved; LEF equal to release 1.0
 016_dense_floorplan_trials,2026-12-21,ebcb8e8,global route trials,0.0121,0.000,-0.0004,0,,16026,92540,release 2.0 floorplan trials through the tree and global route: columns at 66% and a turned 2 x 2 SRAM block at 66% each overflowed by 4 tracks (usage 22.5% and 24.1%); columns at 65% in 262.28 x 132.30 um had no overflow and 21.9% usage and were chosen; figures of the chosen trial; hold before the ECO
 017_dense_signoff,2026-12-21,3658200,sign-off,0.0348,0.000,0.0011,0,0,16488,97272,release 2.0 in 262.28 x 132.30 um (34699 um2): first whole run failed only the record (no rows for the new configuration); the run with --record was SIGNOFF PASS with 29 checks passed; every own check passed after the macro-hold check read its port budgets as sign-off does
+018_release_2_0,2026-12-21,116f259,sign-off,0.0348,0.000,0.0011,0,0,16488,97272,release run from a fresh clone and an empty build: one make signoff rebuilt releases 1.0 and 1.1 byte for byte and printed SIGNOFF PASS for releases 1.0 (30 passed) and 1.1 (31) and 2.0 (30) with every own check passing on each layout; signoff --release of 2.0 printed SIGNOFF PASS; layout equal to run 017
