@@ -186,12 +186,12 @@ $(LAYOUT_PICTURE): $(BUILD)/8_final.def flow/layout_picture.py
 
 # Sign-off of the three releases, one whole run at a time, and the own
 # checks of what sign-off does not measure on each layout, beside that
-# release's run. Releases 1.0 and 1.1 must first rebuild to their recorded
-# layouts.
+# release's run. Releases 1.0, 1.1 and 2.0 must first rebuild to their
+# recorded layouts.
 signoff: $(BUILD)/8_final.gds views max-rank dense-gds dense-views
 	@mkdir -p $(CHECK_DIR) build/checks/max_rank $(DENSE_CHECK_DIR)
 	@status=0; \
-	echo "signoff: releases 1.0 and 1.1 against their recorded layouts"; \
+	echo "signoff: earlier releases against their recorded layouts"; \
 	sha256sum -c flow/release_layouts.sha256 || status=1; \
 	$(MAKE) --no-print-directory own-checks > $(CHECK_DIR)/own-checks.log 2>&1 & \
 	checks=$$!; \
