@@ -65,6 +65,13 @@ if {$core_height < $least_height} {
 }
 set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+
+# Keep the core of an earlier release where a grade must fit its outline
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+  set start [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
+  puts [format "floorplan: core held at %.3f x %.3f um, %.1f%% utilization" $core_width $core_height $start]
+}
 set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -188,6 +195,24 @@ foreach name $regfiles {
   place_macro -macro_name $name -location [list $x $y] -orientation R0
   puts [format "floorplan: %s at %.3f %.3f R0" $name $x $y]
   set y [expr {floor(($y - 2 * $halo - $regfile_height) / $track) * $track}]
+}
+
+# Move the macros to the places of an earlier release, where given
+if {[info exists ::env(MACRO_PLACES)] && $::env(MACRO_PLACES) ne ""} {
+  foreach {wanted x y orient} $::env(MACRO_PLACES) {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [string map {\\ {}} [$inst getName]] eq $wanted} {
+        set found $inst
+      }
+    }
+    if {$found eq ""} {
+      error "floorplan: no macro $wanted"
+    }
+    $found setPlacementStatus PLACED
+    place_macro -macro_name [$found getName] -location [list $x $y] -orientation $orient
+    puts [format "floorplan: %s held at %.3f %.3f %s" [$found getName] $x $y $orient]
+  }
 }
 
 # Fix the macros and record their keep-outs, wide on the pin side

@@ -34,6 +34,9 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* 
                  ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* *_ASAP7_75t_R
 CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 
+# Clocks: core_clk period (ps), with axi_clk at twice it
+CORE_CLK_PERIOD = 1000
+
 # Synthesis
 SYNTH_THREADS ?= 8
 

@@ -1,8 +1,17 @@
 # tpmi functional mode
 
 # Clocks
-create_clock -name core_clk -period 1000 -waveform {0 500} [get_ports core_clk]
-create_clock -name axi_clk -period 2000 -waveform {0 1000} [get_ports axi_clk]
+# A speed grade sets CORE_CLK_PERIOD (ps). axi_clk is given exactly twice that
+# period, because a ratio the timer cannot match leaves the crossing paths
+# with a common period of a fraction of a picosecond.
+if {[info exists ::env(CORE_CLK_PERIOD)]} {
+  set core_period $::env(CORE_CLK_PERIOD)
+} else {
+  set core_period 1000
+}
+set axi_period [expr {2 * $core_period}]
+create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports core_clk]
+create_clock -name axi_clk -period $axi_period -waveform [list 0 [expr {$axi_period / 2.0}]] [get_ports axi_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
