@@ -116,12 +116,16 @@ def parse_section(design, section, body):
                     component["halo"] = [int(value) for value in words[index + 1:index + 5]]
             design["components"][name] = component
         elif section == "PINS":
-            pin = {"layer": None, "place": None}
+            pin = {"layer": None, "place": None, "shapes": [], "orient": None, "use": "SIGNAL"}
             for index, word in enumerate(words):
                 if word == "LAYER":
-                    pin["layer"] = words[index + 1]
+                    pin["layer"] = pin["layer"] or words[index + 1]
+                    pin["shapes"].append((words[index + 1], tuple(int(words[index + offset]) for offset in (3, 4, 7, 8))))
                 elif word in ("PLACED", "FIXED"):
                     pin["place"] = (int(words[index + 2]), int(words[index + 3]))
+                    pin["orient"] = words[index + 5]
+                elif word == "USE":
+                    pin["use"] = words[index + 1]
                 elif word == "DIRECTION":
                     pin["direction"] = words[index + 1]
             design["pins"][name] = pin
@@ -238,6 +242,86 @@ def check_outline(report, design, masters, args):
     report.check("outline", faults, f"{(die[2] - die[0]) / dbu:.2f} x {(die[3] - die[1]) / dbu:.2f} um, "
                  f"{die_area:.1f} um2, {aspect:.2f}:1")
     return core
+
+
+def read_abstract(path):
+    """Size and signal pin shapes of a LEF abstract, in um"""
+    size = None
+    pins = {}
+    pin = None
+    use = "SIGNAL"
+    layer = None
+    shapes = set()
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "SIZE" and pin is None:
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin, use, shapes = words[1], "SIGNAL", set()
+        elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+            if use == "SIGNAL":
+                pins[pin] = shapes
+            pin = None
+        elif pin and words[0] == "USE":
+            use = words[1].rstrip(" ;")
+        elif pin and words[0] == "LAYER":
+            layer = words[1]
+        elif pin and words[0] == "RECT":
+            shapes.add((layer, tuple(round(float(value), 3) for value in words[1:5])))
+    if size is None or not pins:
+        raise ValueError(f"{path} has no SIZE or no signal pins")
+    return size, pins
+
+
+def check_grade_outline(report, design, args):
+    """Die and signal pins equal to another release's abstract"""
+    dbu = design["dbu"]
+    size, wanted = read_abstract(args.outline_lef)
+    die = design["die"]
+    faults = []
+    if abs((die[2] - die[0]) / dbu - size[0]) > 0.0005 or abs((die[3] - die[1]) / dbu - size[1]) > 0.0005:
+        faults.append(f"die {(die[2] - die[0]) / dbu:.3f} x {(die[3] - die[1]) / dbu:.3f} um, the abstract's {size[0]:.3f} x {size[1]:.3f} um")
+    placed = {}
+    for name, pin in design["pins"].items():
+        if pin["use"] != "SIGNAL" or pin["place"] is None:
+            continue
+        if pin["orient"] != "N":
+            faults.append(f"pin {name} is placed {pin['orient']}, which the check does not read")
+            continue
+        x, y = pin["place"]
+        placed[name] = {(layer, tuple(round(value / dbu, 3) for value in (x + x0, y + y0, x + x1, y + y1)))
+                        for layer, (x0, y0, x1, y1) in pin["shapes"]}
+    for name in sorted(set(wanted) | set(placed)):
+        if name not in placed:
+            faults.append(f"pin {name} of the abstract is missing")
+        elif name not in wanted:
+            faults.append(f"pin {name} is not in the abstract")
+        elif placed[name] != wanted[name]:
+            layer, box = sorted(placed[name])[0]
+            faults.append(f"pin {name} is on {layer} at {box}, not where the abstract has it")
+    report.check("grade outline", faults, f"die {size[0]:g} x {size[1]:g} um and {len(wanted)} signal pins as in {args.outline_lef}")
+
+
+def check_macro_places(report, design, args):
+    """Macros at the places that a grade keeps"""
+    dbu = design["dbu"]
+    words = args.macro_places.split()
+    if not words or len(words) % 4:
+        raise ValueError("--macro-places wants name, x, y and orientation for each macro")
+    orients = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+    faults = []
+    for name, x, y, orient in zip(words[0::4], words[1::4], words[2::4], words[3::4]):
+        found = [c for key, c in design["components"].items() if key.replace("\\", "") == name]
+        if not found:
+            faults.append(f"macro {name} is missing")
+            continue
+        component = found[0]
+        place = (round(component["place"][0] / dbu, 3), round(component["place"][1] / dbu, 3))
+        if place != (round(float(x), 3), round(float(y), 3)) or component["orient"] != orients.get(orient, orient):
+            faults.append(f"macro {name} is at {place[0]:g} {place[1]:g} {component['orient']}, not {x} {y} {orient}")
+    report.check("macro places", faults, f"{len(words) // 4} macros where the grade keeps them")
 
 
 def check_macros(report, design, masters, core):
@@ -580,6 +664,8 @@ def main():
     parser.add_argument("--signal-layers", default="M2-M7")
     parser.add_argument("--clock-layers", default="M5-M7")
     parser.add_argument("--port-reach", type=float, default=10.0)
+    parser.add_argument("--outline-lef", help="LEF abstract whose die and signal pins the floorplan must keep")
+    parser.add_argument("--macro-places", help="name, x, y and orientation (um, R0 or MY) of each macro to hold")
     args = parser.parse_args()
 
     print(f"floorplan check: reading {args.def_file}")
@@ -599,6 +685,13 @@ def main():
     check_chains(report, design, masters)
     check_port_buffers(report, design, args.port_reach)
     check_layers(report, design, args)
+    try:
+        if args.outline_lef:
+            check_grade_outline(report, design, args)
+        if args.macro_places:
+            check_macro_places(report, design, args)
+    except (OSError, ValueError) as error:
+        report.check("grade", [str(error)])
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

@@ -20,6 +20,10 @@ PAIR = re.compile(r"\((T0|T1|TZ|TX|TB|TC|IG) (\d+)\)")
 NET = re.compile(r"^(\s*)\((\S+) ((?:\((?:T0|T1|TZ|TX|TB|TC|IG) \d+\) ?)+)\)\s*$")
 MIN_ANNOTATED = 0.95
 
+# The netlist is simulated at 1 ps precision, so a half period of 416.65 ps
+# runs as 417 ps and the clock toggles that much less often.
+PRECISION_NS = 0.001
+
 WRAPPER = """module power_window;
 
   tpmi_tb bench ();
@@ -98,6 +102,11 @@ def saif_difference(early, late, target, start_ns, end_ns):
     return nets
 
 
+def simulated_period(period_ns):
+    """The clock period that the simulator makes, each half rounded to its time precision"""
+    return 2 * round(period_ns / 2 / PRECISION_NS) * PRECISION_NS
+
+
 def check_clock(path, clock, window_ns, period_ns):
     """Stop on a window whose clock port did not toggle at its period."""
     with open(path) as handle:
@@ -105,7 +114,7 @@ def check_clock(path, clock, window_ns, period_ns):
             match = re.match(rf"^\s*\({clock} (.*)\)\s*$", line)
             if match:
                 counts = dict((key, int(value)) for key, value in PAIR.findall(match.group(1)))
-                expected = round(2 * window_ns / period_ns)
+                expected = round(2 * window_ns / simulated_period(period_ns))
                 if abs(counts.get("TC", 0) - expected) > 2:
                     raise CheckError(f"{clock} toggles {counts.get('TC', 0)} times in {path}, not {expected}")
                 return counts["TC"]
@@ -176,6 +185,8 @@ def main():
     # pins get no activity.
     binary = netlist_sim.verilate(TAG, [models] + args.model + [netlist, args.bench, wrapper], "power_window",
                                   args.work, args.threads, extra=["--trace-saif", "--trace-underscore"])
+    say(TAG, f"core_clk at {args.period_ns:g} ns runs with a period of {simulated_period(args.period_ns):.4g} ns "
+             f"at the simulator's {PRECISION_NS:g} ns precision")
     plusargs = [f"+test={args.test}", f"+period_ns={args.period_ns:g}", "+verilator+seed+1",
                 "+verilator+rand+reset+2"] + args.plusarg
 

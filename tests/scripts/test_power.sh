@@ -1,5 +1,6 @@
-# Idle power: a gated bank that stops in the idle window, one that keeps
-# counting, a bench without its windows, and parasitics of another layout
+# Idle power: a gated bank that stops in the idle window, at 1 GHz and at
+# the grade's clock, one that keeps counting, a bench without its windows,
+# and parasitics of another layout
 
 source tests/scripts/common.sh
 
@@ -16,6 +17,10 @@ power() {
 }
 
 expect power_gated pass power gated --bench $DATA/power_bench.sv
+
+# the grade's period over windows long enough that the 1 ps rounding of
+# each half period costs 5 toggles
+expect power_grade pass power grade --bench $DATA/power_bench.sv --period-ns 0.8333 --plusarg +window_ns=2000
 
 expect power_running fail power running --bench $DATA/power_bench.sv --plusarg +idle_runs
 

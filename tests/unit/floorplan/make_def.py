@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Small placed DEF in the tpmi floorplan, whole, dense or with three faults."""
+"""Small placed DEF in the tpmi floorplan, whole, dense or with three faults, or the dense one's abstract."""
 
 import sys
 
@@ -27,7 +27,8 @@ def east(name):
 
 def main():
     broken = len(sys.argv) > 1 and sys.argv[1] == "broken"
-    dense = len(sys.argv) > 1 and sys.argv[1] == "dense"
+    outline = len(sys.argv) > 1 and sys.argv[1] == "outline"
+    dense = outline or (len(sys.argv) > 1 and sys.argv[1] == "dense")
     utilization = 0.65 if dense else 0.54
     step = 1 if dense else 2
     rows = 429
@@ -118,6 +119,18 @@ def main():
         nets[f"scan_out[{chain}]"] = [(f"port_buffer_scan_out_{chain}", "Y"), ("PIN", f"scan_out[{chain}]")]
 
     out = sys.stdout
+
+    # abstract: the die and each signal pin's shape
+    if outline:
+        out.write("VERSION 5.8 ;\nBUSBITCHARS \"[]\" ;\nDIVIDERCHAR \"/\" ;\n\nMACRO tpmi\n  CLASS BLOCK ;\n")
+        out.write(f"  SIZE {dbu(die_w) / DBU:g} BY {dbu(die_h) / DBU:g} ;\n")
+        for name, layer, x, y in pins:
+            x0, y0, x1, y1 = (dbu(x) - 12) / DBU, (dbu(y) - 100) / DBU, (dbu(x) + 12) / DBU, (dbu(y) + 100) / DBU
+            out.write(f"  PIN {name}\n    DIRECTION INPUT ;\n    USE SIGNAL ;\n    PORT\n      LAYER {layer} ;\n")
+            out.write(f"        RECT  {x0:g} {y0:g} {x1:g} {y1:g} ;\n    END\n  END {name}\n")
+        out.write("END tpmi\n\nEND LIBRARY\n")
+        return
+
     out.write("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN tpmi ;\n")
     out.write(f"UNITS DISTANCE MICRONS {DBU} ;\n")
     out.write(f"DIEAREA ( 0 0 ) ( {dbu(die_w)} {dbu(die_h)} ) ;\n")

@@ -78,5 +78,38 @@ else
   failed=$((failed + 1))
 fi
 
+# Pass the dense floorplan against its own abstract and macro places, and
+# fail the broken one, whose east pin and S1 moved
+echo "floorplan test: grade outline"
+python3 "$here/make_def.py" outline > "$work/outline.lef"
+grade=(--outline-lef "$work/outline.lef" --macro-places "u_chbuf.g_sram[0].u_macro 30.024 32.91 R0
+  u_chbuf.g_sram[1].u_macro 46.744 32.91 MY u_chbuf.g_sram[2].u_macro 110.016 32.91 R0
+  u_chbuf.g_sram[3].u_macro 126.736 32.91 MY u_score.g_bank[0].u_macro 204.546 88.91 R0
+  u_score.g_bank[1].u_macro 204.546 56.91 R0")
+if python3 "$root/scripts/check_floorplan.py" "$work/dense.def" "${lefs[@]}" "${dense[@]}" "${grade[@]}" \
+    > "$work/grade.log" 2>&1 && grep -q "^10 passed, 0 failed$" "$work/grade.log"; then
+  echo "floorplan test: dense floorplan keeps its abstract and macro places"
+  passed=$((passed + 1))
+else
+  cat "$work/grade.log"
+  echo "floorplan test: dense floorplan fails its own abstract"
+  failed=$((failed + 1))
+fi
+if python3 "$root/scripts/check_floorplan.py" "$work/broken.def" "${lefs[@]}" "${grade[@]}" > "$work/grade_broken.log" 2>&1; then
+  cat "$work/grade_broken.log"
+  echo "floorplan test: broken floorplan passes the grade outline"
+  failed=$((failed + 1))
+elif grep -q "pin srs_out_re\[2\] is on M6 at .* not where the abstract has it" "$work/grade_broken.log" \
+    && grep -q "macro u_chbuf.g_sram\[1\].u_macro is at 46.744 32.91 N, not 46.744 32.91 MY" "$work/grade_broken.log" \
+    && grep -q "^5 passed, 5 failed$" "$work/grade_broken.log"; then
+  grep "^FAIL\|^     " "$work/grade_broken.log"
+  echo "floorplan test: broken floorplan fails the grade outline on its pin and macro"
+  passed=$((passed + 1))
+else
+  cat "$work/grade_broken.log"
+  echo "floorplan test: broken floorplan fails the grade outline for another reason"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
