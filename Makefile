@@ -27,6 +27,10 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_CLK_ROUTING
 export TAPCELL_DISTANCE TAP_CELL_NAME PDN_STRAP_PITCH PLACE_DENSITY NUM_CORES SCAN_CHAINS
 export FUNC_SDC SHIFT_SDC MACRO_HOLD_MARGIN_PS MACRO_SETUP_KEEP_PS
 export DIE_AREA_MAX MACRO_ARRANGEMENT MACRO_CHANNEL SCAN_BRANCH_ORDER
+export CORE_CLK_PERIOD CORE_SIZE MACRO_PLACES
+
+# Synthesis meets the layout's clock unless a trial holds it to another
+SYNTH_CLK_PERIOD ?= $(CORE_CLK_PERIOD)
 
 .PHONY: synth floorplan scan place picture check-floorplan test
 
@@ -36,7 +40,7 @@ synth: $(BUILD)/1_synth/tpmi.v
 $(BUILD)/1_synth/tpmi.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/settings.mk $(RELEASE_SETTINGS)
 	@mkdir -p $(@D)
 	@echo "synth: $(words $(RTL_FILES)) RTL files"
-	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) SYNTH_DIR=$(@D) $(SYNTH_CMD) 2>&1 | tee $(@D)/synth.log
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) SYNTH_DIR=$(@D) CORE_CLK_PERIOD=$(SYNTH_CLK_PERIOD) $(SYNTH_CMD) 2>&1 | tee $(@D)/synth.log
 
 # Floorplan, macros, pins, taps and power grid
 floorplan: $(BUILD)/2_floorplan.odb
@@ -67,7 +71,8 @@ check-floorplan: $(BUILD)/4_place.odb
 	  --utilization $(CORE_UTILIZATION) $(if $(DIE_AREA_MAX),--die-area-max $(DIE_AREA_MAX)) \
 	  --pin-halo $(MACRO_HALO_PIN_SIDE) --halo $(MACRO_HALO) \
 	  --signal-layers $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) \
-	  --clock-layers $(MIN_CLK_ROUTING_LAYER)-$(MAX_CLK_ROUTING_LAYER)
+	  --clock-layers $(MIN_CLK_ROUTING_LAYER)-$(MAX_CLK_ROUTING_LAYER) \
+	  $(if $(OUTLINE_LEF),--outline-lef $(OUTLINE_LEF)) $(if $(MACRO_PLACES),--macro-places "$(MACRO_PLACES)")
 
 # Model tests, unit tests and the bench script
 test:
@@ -184,15 +189,17 @@ $(LAYOUT_PICTURE): $(BUILD)/8_final.def flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py --def $< \
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) -o $@
 
-# Sign-off of the three releases, one whole run at a time, and the own
+# Sign-off of the four releases, one whole run at a time, and the own
 # checks of what sign-off does not measure on each layout, beside that
 # release's run. Releases 1.0, 1.1 and 2.0 must first rebuild to their
-# recorded layouts.
-signoff: $(BUILD)/8_final.gds views max-rank dense-gds dense-views
-	@mkdir -p $(CHECK_DIR) build/checks/max_rank $(DENSE_CHECK_DIR)
+# recorded layouts, and release 2.1 must keep release 2.0's abstract.
+signoff: $(BUILD)/8_final.gds views max-rank dense-gds dense-views fast-gds fast-views fast-grade-design
+	@mkdir -p $(CHECK_DIR) build/checks/max_rank $(DENSE_CHECK_DIR) $(FAST_CHECK_DIR)
 	@status=0; \
 	echo "signoff: earlier releases against their recorded layouts"; \
 	sha256sum -c flow/release_layouts.sha256 || status=1; \
+	echo "signoff: release 2.1 abstract against release 2.0's"; \
+	cmp views/release_2_1/tpmi.lef views/release_2_0/tpmi.lef && echo "signoff: views/release_2_1/tpmi.lef is release 2.0's" || status=1; \
 	$(MAKE) --no-print-directory own-checks > $(CHECK_DIR)/own-checks.log 2>&1 & \
 	checks=$$!; \
 	signoff run signoff/tpmi.toml --out build/signoff/tpmi || status=1; \
@@ -208,6 +215,11 @@ signoff: $(BUILD)/8_final.gds views max-rank dense-gds dense-views
 	signoff run signoff/tpmi_dense.toml --out build/signoff/tpmi_dense || status=1; \
 	wait $$checks || status=1; \
 	cat $(DENSE_CHECK_DIR)/own-checks.log; \
+	$(MAKE) --no-print-directory fast-own-checks > $(FAST_CHECK_DIR)/own-checks.log 2>&1 & \
+	checks=$$!; \
+	signoff run signoff/tpmi_fast.toml --out build/signoff/tpmi_fast || status=1; \
+	wait $$checks || status=1; \
+	cat $(FAST_CHECK_DIR)/own-checks.log; \
 	exit $$status
 
 .PHONY: cts route eco finish gds views update-views layout-picture signoff
@@ -226,6 +238,8 @@ CHECK_LEFS = $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)
 CHECK_CELLS = $(foreach lib,$(filter-out $(MACRO_LIBS),$(SLOW_LIB_FILES)),--liberty $(lib))
 CHECK_MODELS = --model tb/cells/icg_model.sv --model tb/cells/fakeram_256x128.sv --model views/fakeregfile_64x64.v
 TT_LIB_FILES = $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
+CHECK_PERIOD_NS = $(shell python3 -c 'print(round($(CORE_CLK_PERIOD) / 1000, 6))')
+CHECK_PERIODS = core_clk $(CORE_CLK_PERIOD) axi_clk $(shell python3 -c 'print(round(2 * $(CORE_CLK_PERIOD), 6))')
 SPEF_SS ?= $(CHECK_SPEF)
 SPEF_TT ?= $(CHECK_SPEF)
 SPEF_FF ?= $(CHECK_SPEF)
@@ -295,14 +309,14 @@ worst-paths:
 # Idle against full-load standard-cell power, from the workload run on the netlist
 check-idle-power:
 	@python3 scripts/idle_power.py --def $(CHECK_DEF) $(CHECK_LEFS) $(CHECK_CELLS) $(CHECK_MODELS) \
-	  --bench $(CHECK_BENCH) --power-liberty $(TT_LIB_FILES) --spef $(SPEF_TT) --sdc $(FUNC_SDC) \
+	  --bench $(CHECK_BENCH) --power-liberty $(TT_LIB_FILES) --spef $(SPEF_TT) --sdc $(FUNC_SDC) --period-ns $(CHECK_PERIOD_NS) \
 	  --work $(CHECK_DIR)/power --threads $(CHECK_THREADS)
 
 # Liberty views against flat timing of the netlist and parasitics handed off
 # with them
 CHECK_VIEWS ?= $(BUILD)/views
 check-liberty:
-	@python3 scripts/liberty_compare.py --netlist $(CHECK_VIEWS)/tpmi.v --sdc $(CHECK_VIEWS)/tpmi_views.sdc \
+	@python3 scripts/liberty_compare.py --netlist $(CHECK_VIEWS)/tpmi.v --sdc $(CHECK_VIEWS)/tpmi_views.sdc --periods "$(CHECK_PERIODS)" \
 	  $(foreach corner,ss tt ff,--view $(corner)=$(CHECK_VIEWS)/tpmi_$(corner).lib --spef $(corner)=$(CHECK_VIEWS)/tpmi_$(corner).spef) \
 	  --libs ss="$(SLOW_LIB_FILES)" --libs tt="$(TT_LIB_FILES)" --libs ff="$(FAST_LIB_FILES)" \
 	  --work $(CHECK_DIR)/liberty --threads $(CHECK_THREADS)
@@ -492,6 +506,46 @@ DENSE_VARS = BUILD=$(DENSE) RELEASE_SETTINGS=flow/dense.mk RTL_FILES="$(MAX_RANK
 
 dense-%: $(MAX_RANK_SRC)/applied
 	@$(MAKE) --no-print-directory $(DENSE_VARS) $*
+
+# Release 2.1: the 1.2 GHz grade of release 2.0, laid out anew in its
+# outline with the settings of flow/fast.mk, as fast-TARGET
+FAST ?= build/fast
+FAST_CHECK_DIR ?= build/checks/fast
+FAST_VARS = BUILD=$(FAST) RELEASE_SETTINGS=flow/fast.mk RTL_FILES="$(MAX_RANK_RTL)" \
+  CHECK_DIR=$(FAST_CHECK_DIR) CHECK_BENCH=$(MAX_RANK_SRC)/tb/tpmi_tb.sv VIEWS_DIR=views/release_2_1 \
+  LAYOUT_PICTURE=runs/tpmi_fast_layout.png
+
+fast-%: $(MAX_RANK_SRC)/applied
+	@$(MAKE) --no-print-directory $(FAST_VARS) $*
+
+# The grade's design description: release 1.1's at the grade's clocks, so
+# that its bench runs at the grade's period
+define GRADE_CLOCKS
+import json, sys
+design = json.load(open(sys.argv[1]))
+period = float(sys.argv[2]) / 1000
+for clock in design['clocks']:
+    scale = 2 if clock['port'] == 'axi_clk' else 1
+    clock['period_ns'] = clock['target_ns'] = round(scale * period, 4)
+json.dump(design, open(sys.argv[3], 'w'), indent=2)
+endef
+export GRADE_CLOCKS
+
+grade-design: $(BUILD)/design.json
+
+$(BUILD)/design.json: $(MAX_RANK_SRC)/applied $(RELEASE_SETTINGS)
+	@mkdir -p $(@D)
+	python3 -c "$$GRADE_CLOCKS" $(MAX_RANK)/design.json $(CORE_CLK_PERIOD) $@
+
+.PHONY: grade-design
+
+# Failing setup endpoints of a stage by unit, at SS on placement parasitics
+TIMING_STAGE ?= 4_place
+stage-timing:
+	BUILD_DIR=$(BUILD) STAGE=$(TIMING_STAGE) WORK_DIR=$(BUILD)/timing/$(TIMING_STAGE) $(PNR_CMD) scripts/stage_timing.tcl
+	python3 scripts/stage_timing.py $(BUILD)/timing/$(TIMING_STAGE)
+
+.PHONY: stage-timing
 
 # Proofs of the mutant survivors
 include formal/formal.mk

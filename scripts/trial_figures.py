@@ -50,6 +50,18 @@ def band_density(design, masters):
     return (band[3] - band[1]) / dbu, free / dbu / dbu, 100.0 * used / free
 
 
+def cell_area(design, masters):
+    """Standard-cell area in um2, fill and decaps left out"""
+    dbu = design["dbu"]
+    total = 0
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        if master["class"].startswith("CORE") and master["class"] != "CORE SPACER":
+            x0, y0, x1, y1 = component_box(component, masters, dbu)
+            total += (x1 - x0) * (y1 - y0)
+    return total / dbu / dbu
+
+
 def route_figures(log):
     text = open(log).read()
     tables = re.findall(r"Final congestion report:\n(.*?)\nTotal\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+) /\s*(\d+) /\s*(\d+)", text, re.S)
@@ -79,6 +91,7 @@ def main():
     layers, usage, overflow, tight, slacks = route_figures(args.route_log)
     cts = re.findall(r"worst slack (max|min) (-?[\d.]+)", open(args.cts_log).read())
     print(f"south band: {height:.1f} um tall, {area:.0f} um2 free, {density:.1f}% of it standard cells")
+    print(f"standard cells: {cell_area(design, masters):.1f} um2, taps included")
     print("global route usage: " + ", ".join(f"{layer} {pct:.1f}%" for layer, (pct, _) in layers.items())
           + f", total {usage:.2f}%")
     print("global route overflow: " + ", ".join(f"{layer} {over}" for layer, (_, over) in layers.items())
