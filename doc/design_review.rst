@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in
 it. Each finding below came with a failing case, and the plan was changed as
 stated. A second reading of the plan added S1 to S3. The last column names
 the test or run that covers the finding. A review of the release 1.1 plan
-added E1 to E3, and a review of the release 2.0 plan D1 to D5. Bench runs are the ``+test=`` runs
+added E1 to E3, and a review of the release 2.0 plan D1 to D5, and a review of the release 2.1 plan F1 to F5. Bench runs are the ``+test=`` runs
 of ``tb/tpmi_tb.sv``, model tests are under ``model/tests``, and unit tests
 under ``tests/unit``.
 
@@ -245,3 +245,56 @@ under ``tests/unit``.
        release 1.1's count (run 015); release 1.0 has 99,296 (run 013).
      - Both counts are quoted with their release.
      - None needed
+   * - F1
+     - major
+     - The repair guard at the macro clock pins, 655 ps, is a 1 GHz
+       figure: at 833.3 ps a macro input with about 496 ps of real slack
+       reads -159 ps, worse than the engines, so hold repair pads no macro
+       input and the SRAMs' FF hold misses.
+     - Release 2.1 sets its own guard, 488 ps, the same 315 ps of setup
+       path, in ``flow/fast.mk``; release 1.0's settings stay.
+     - The trial's failing endpoints by unit, none at a macro input (run
+       019); ``check-macro-hold`` at 5 ps on the grade's layout, in
+       ``make signoff``
+   * - F2
+     - major
+     - ``core_clk`` at 833.3 ps with ``axi_clk`` at 1,666.7 ps is not
+       exactly 2:1, so the timer finds no common period and times every
+       path from ``core_clk`` to ``axi_clk`` with 0.1 ps.
+     - The constraints give ``axi_clk`` exactly twice ``core_clk``
+       (833.3 and 1,666.6 ps); the plan's table says 1,666.6 ps.
+     - Sign-off timing of the paths between the clocks, with one shown in
+       the run record (run 020)
+   * - F3
+     - major
+     - The outline has about one point of routing room (release 2.0's 66%
+       trial overflowed by 4 tracks), while synthesis at 833 ps, upsizing
+       and hold buffers grow cell area by 8 to 24% when timing is missed.
+     - An area budget of about 400 um2 of standard cells over release 2.0
+       at global route, measured with the overflow in every trial; VT
+       swap and placement before upsizing, and the RTL change when the
+       budget is spent.
+     - Cell area and global-route overflow of the trial and the first
+       attempt in run 019
+   * - F4
+     - minor
+     - The plan put the gap in the multipliers' second stage, while the
+       worst paths end at the first stage, so moving part of the final add
+       into stage 1 would lengthen the failing stage. Clock offsets have
+       only about 40 ps of room at SS, and the Gram multipliers miss by
+       about as much as the engines.
+     - The RTL lever is to register the half products in carry-save form
+       and move their final adds into stage 2, latency unchanged; offsets
+       are capped near 40 ps; the Gram is in the trial. The trial showed
+       that with the 1 GHz netlist the gap is in the second stage (a
+       ripple-carry final add), and with synthesis at the grade's clock
+       at the first, as the finding says.
+     - The failing endpoints by unit and the worst paths of the trial
+       and of the first attempt (run 019); no RTL change was needed
+   * - F5
+     - minor
+     - Full-load power scaled as a whole to 65 mW, while 15 mW of it is
+       the statement's fixed macro power, so about 61.7 mW at TT.
+     - Only the standard-cell part scales; the integration notes give
+       sign-off's figure at 833.3 ps.
+     - Sign-off power of the grade (run 020)

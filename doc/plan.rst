@@ -787,6 +787,174 @@ it (+1.05 ps) and sign-off's (+1.01 ps) differed by 0.04 ps, so the spread
 between the flow's timing and sign-off's at FF is well inside 1 ps and
 release 2.0 keeps the 1 ps margin.
 
+Release 2.1
+-----------
+
+Release 2.1 is the 1.2 GHz grade of release 2.0. It has the release 1.1
+function, release 2.0's outline, pins, macro places and power grid, and
+so release 2.0's LEF abstract byte for byte, with Liberty views at the new
+clock. It is laid out anew from the release 1.1 copy of the sources by the
+release 2.0 flow with the settings of ``flow/fast.mk``, in
+``build/fast`` (``make fast-TARGET``). Releases 1.0, 1.1 and 2.0 stay as
+they are: the constraints take the period from ``CORE_CLK_PERIOD``, whose
+default of 1,000 ps gives the earlier releases their own constraints, and
+``make signoff`` still holds their layouts to the recorded DEF hashes.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+``core_clk`` runs at 833.3 ps. ``axi_clk`` is still divided by 2 outside
+from the same source and is given exactly twice that period, 1,666.6 ps,
+because at 1,666.7 ps the timer finds no common period and would time
+every path from ``core_clk`` to ``axi_clk`` with 0.1 ps. Shift stays at
+5 ns. Uncertainty stays 30 ps for setup and 10 ps for hold, and the port
+delays keep the statement's absolute figures, so the time left inside
+shrinks by the whole 166.7 ps:
+
+.. list-table:: Budgets at 1 GHz and at the grade's clock (ps)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Path
+     - Outside
+     - 1 GHz
+     - 1.2 GHz
+   * - Chain inputs and outputs
+     - 350
+     - 620
+     - 453.3
+   * - AXI4-Lite inputs and outputs, on ``axi_clk``
+     - 1,100
+     - 870
+     - 536.6
+   * - ``core_rst_n``
+     - 500
+     - 470
+     - 303.3
+   * - Registers between ``axi_clk`` and ``core_clk``
+     - 
+     - 970
+     - 803.3
+   * - Setup path into a macro input that hold repair keeps
+     - 
+     - 315
+     - 315
+   * - Window of registers at ports around the mean arrival
+     - 
+     - 50
+     - 41.7
+
+The paths between the two clocks get one ``core_clk`` period less the
+uncertainty. The window for registers at ports is 5% of the period, and
+release 2.0's core_clk skew over every sink was 37.9 ps at SS. The clock
+gates sit about 130 ps up the tree from the leaf registers (127 ps at a
+gate's output against about 260 ps at the leaves in the trial below), so
+an enable launched from a leaf register has about 590 ps at 833.3 ps,
+against 760 ps at 1 GHz. The enables are a few gates of valid and state
+decode, and none failed in the trial.
+
+The macro clock pins carry a setup uncertainty of ``MACRO_SETUP_KEEP_PS``
+plus 30 ps during hold repair, so that repair pads no macro input below
+315 ps of setup path. At 1 GHz that is 655 ps. At 833.3 ps the same path
+budget needs 488 ps, which ``flow/fast.mk`` sets, since 655 ps would read
+a real slack of about 496 ps as -159 ps and leave the macro inputs
+unpadded. Paths through the SRAMs and register files rest on their
+typical-only views, derated by 10% each way, and are estimates.
+
+Outline and area
+~~~~~~~~~~~~~~~~
+
+``CORE_SIZE`` holds the core at release 2.0's 260.118 x 130.140 um
+(die 262.278 x 132.300 um), and ``MACRO_PLACES`` puts the six macros at
+release 2.0's places, since the floorplan would otherwise size the core
+and share the columns by the grade's own netlist. The pins are placed by
+the same script in the same die, so they come out where release 2.0 has
+them. The floorplan check compares the placed design's die and signal
+pins with ``views/release_2_0/tpmi.lef`` and its macros with
+``MACRO_PLACES``, and holds the start within 2 points of 65%. Only LVT and
+SLVT cells are used, because an RVT cell would add its implant layers to
+the abstract's obstructions. An SLVT cell has its LVT twin's footprint, so
+a VT swap costs no area, while upsizing and buffers do.
+
+Release 2.0 has about one point of routing room (its 66% trial overflowed
+by 4 tracks), so the grade may add about 400 um2 of standard cells over
+release 2.0's 16,602 um2 at global route. Every trial records its cell
+area and its overflow against that budget. Upsizing comes last, and when
+the budget is spent the next step is the RTL change below, not a larger
+outline.
+
+Trial
+~~~~~
+
+The trial ran release 2.0's netlist, synthesized at 1 GHz, through
+placement, the tree and global route at 833.3 ps with the grade's macro
+guard (run 019). Before timing repair, the placed design missed by 72.0 ps
+(TNS -1,468 ps) at 90 endpoints: 70 in the engines, 10 in the Gram unit,
+9 in the estimator and 1 in the projection, and none at a macro input, a
+port or a clock-gate enable. The worst paths run from the half products
+of ``tpmi_mult`` to its product register, 27 to 31 cells deep, of which 11
+to 15 are MAJ cells in a ripple carry, and every cell on them is already
+SLVT. At 1 GHz synthesis had built the second stage's final add as a
+ripple, which met with 2 ps to spare. The repair after the tree closed
+the paths in the flow's estimate, but took 18.3% of the cells to SLVT and
+overflowed the global route by 4 tracks, for 36.8 um2 of area.
+
+Attempts
+~~~~~~~~
+
+The trial's paths are already SLVT and lie inside one multiplier each, so
+a VT swap and placement of the engines and the Gram can't shorten them.
+The attempts therefore start with synthesis, in this order:
+
+#. Synthesis of the release 1.1 sources at 833.3 ps with the release's
+   script, in release 2.0's core and macro places. It should map the final
+   adds as prefix adders for about 1% more cell area, and leave the
+   worst paths at the first stage with LVT cells on them, which the
+   repair's VT swap then reaches. The SLVT share should fall from the
+   trial's 18.3% to about 10% (some 10,000 cells), well under the 32%
+   limit.
+#. Clock offsets at the multiplier stages that still fail: the leaf of a
+   failing half-product register is delayed by a buffer after the tree,
+   up to about 40 ps at SS, which is the room between release 2.0's
+   37.9 ps of skew and the 80 ps limit, and only where the stage after it
+   has that much slack.
+#. Sizing and upsizing by repair on the paths left, within the area
+   budget.
+#. The RTL change, for paths that a placed report shows the first three
+   can't close: each half product of ``tpmi_mult`` is registered in
+   carry-save form and its final add moves into the second stage. The
+   multiplier keeps its two-cycle latency, so no cycle count moves, both
+   chains keep exactly 3 cycles, and ``group_cycles`` and ``user_cycles``
+   stay 215 and 3,280.
+
+Hold at FF gets shorter as cells move to SLVT, so the hold ECO pads more,
+with the 1 ps margin of release 2.0 between standard cells and 5 ps at the
+macro inputs. The pass line of each attempt is no global-route overflow,
+setup within the repair's reach after the tree, and cell area within the
+budget. The first attempt met it (run 019), so the others were not run.
+
+Power
+~~~~~
+
+The standard-cell part of the full-load power scales with the clock and
+the statement's 15 mW of macro power does not, so release 2.0's 53.9 mW at
+TT becomes about (53.9 - 15) x 1.2 + 15 = 61.7 mW, plus a few tenths of
+a milliwatt of SLVT leakage. The idle share stays near release 2.0's 3.8%,
+because idle power is mostly clock power, which scales the same way. The
+power workload and the idle window run the locked testbench at 833.3 ps
+(its ``period_ns`` plusarg), so that activity per nanosecond is that of
+1.2 GHz. Release 2.0's static drop was 1.86%, worst at the register files'
+M4 pins, whose current the statement fixes. With the standard cells'
+current 1.2 times larger, the drop lies between 1.86% and 2.23% (all of it
+scaled), about 2.1%, inside the 3% limit.
+
+Throughput
+~~~~~~~~~~
+
+Without an RTL change the cycle counts stay those of release 1.1: 215
+cycles a group and 3,280 a 16-group user, which is 179.2 ns and 2.73 us at
+the grade's clock.
+
 Unit interfaces
 ---------------
 
