@@ -37,6 +37,25 @@ tpmi_dense,setup_slack_ns,0.034794
 tpmi_dense,synth_cells,88919
 tpmi_dense,timed_endpoints,101776
 tpmi_dense,wire_length_um,543382
+tpmi_fast,bench_group_cycles,215
+tpmi_fast,bench_idle_end_ns,18520
+tpmi_fast,bench_idle_start_ns,16018
+tpmi_fast,bench_load_end_ns,15978
+tpmi_fast,bench_load_start_ns,430
+tpmi_fast,bench_report_latency_cycles,3524
+tpmi_fast,bench_user_cycles,3280
+tpmi_fast,cell_area_um2,16599.4
+tpmi_fast,core_area_um2,33851.8
+tpmi_fast,die_area_um2,34699.4
+tpmi_fast,excepted_endpoints,0
+tpmi_fast,exceptions,2
+tpmi_fast,hold_slack_ns,0.00103
+tpmi_fast,period_ns,0.8333
+tpmi_fast,power_mw,61.7036
+tpmi_fast,setup_slack_ns,0.026937
+tpmi_fast,synth_cells,89913
+tpmi_fast,timed_endpoints,101696
+tpmi_fast,wire_length_um,541451
 tpmi_max_rank,bench_group_cycles,215
 tpmi_max_rank,bench_idle_end_ns,22206
 tpmi_max_rank,bench_idle_start_ns,19206
