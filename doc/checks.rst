@@ -190,10 +190,13 @@ window's activity as the difference of the two dumps at its ends. Power is
 ``report_power`` less the macros and pads. The check passes when the idle
 window draws at most 15% of the load window.
 
-A wrapper around the bench drives ``core_clk`` for the run, because the
-trace misses the falling edges of the bench's own clock process. The
-script stops when ``core_clk`` does not toggle twice a period in a window,
-or when fewer than 95% of the pins take their activity from the SAIF.
+A wrapper around the bench drives ``core_clk`` for the run, at the period
+of ``--period-ns`` (``make`` passes the release's ``CORE_CLK_PERIOD``),
+because the trace misses the falling edges of the bench's own clock
+process. The script stops when ``core_clk`` does not toggle twice a period
+in a window, counting the period as the simulator makes it (each half
+rounded to 1 ps, so 833.3 ps runs as 834 ps), or when fewer than 95% of
+the pins take their activity from the SAIF.
 Macro power is left out, and so is every part of the run outside the two
 windows.
 
@@ -374,6 +377,15 @@ cells, ``core_clk`` insertion 296.1 / 220.8 / 180.8 ps and skew 42.4 /
 of 1,527 Liberty arcs within 3%, and hold at the macro inputs +5.6 ps at
 FF.
 
+On the release 2.1 layout of run 020 (``runs/020_fast_signoff.rst``),
+``make fast-own-checks`` at 833.3 ps passed every check: 8 of 8 chains
+flush (1,641 to 3,256 flops), 0 unknown control samples, SLVT 10.4% of
+97,118 cells, ``core_clk`` insertion 268.5 / 197.8 / 160.8 ps and skew 60.9
+/ 42.9 / 33.8 ps at SS / TT / FF, idle power 4.0% (0.994 of 25.148 mW), 1,527 of 1,527 Liberty
+arcs within 3%, and hold at the macro inputs +6.2 ps at FF. The idle check
+first failed there on the clock count (37,285 toggles against 37,317 at the
+nominal period), which led to counting at the simulated period.
+
 Tests of the scripts
 --------------------
 
@@ -401,8 +413,9 @@ of passed and failed cases. The four-state test takes the simulator from
      - A balanced small tree with a clock gate and an SRAM, 40 fF on the
        gated branch, parasitics without one branch, no parasitics
    * - ``power``
-     - A gated bank that stops when idle, one that keeps counting, a bench
-       without its idle window, parasitics without one net
+     - A gated bank that stops when idle, the same at 0.8333 ns over
+       2,000 ns windows, one that keeps counting, a bench without its idle
+       window, parasitics without one net
    * - ``liberty``
      - A view written from the small block, an output arc 10% slow, an
        input without its arcs, no view, derates that the view lacks

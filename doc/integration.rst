@@ -781,3 +781,80 @@ dense-views`` to ``build/dense/views``. The scan chains hold 3,258 or 3,259
 flops on chains 0 to 6 and 1,641 on chain 7, with the scan ports and their
 order unchanged. Static drop is 1.86% on VDD and 1.77% on VSS, and power
 53.94 mW at TT, in run 017.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 1.2 GHz grade of release 2.0. Its abstract
+``views/release_2_1/tpmi.lef`` is release 2.0's byte for byte, so a row
+laid out for release 2.0 takes it unchanged: the outline, row pitch, pin
+offsets, layers and supply straps above all stay. What changes is the
+clocks and the timing views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+   * - ``core_clk``
+     - 833.3 ps (1.2 GHz)
+     - 5.0 ns
+   * - ``axi_clk``
+     - 1,666.6 ps (600 MHz), divided by 2 from the source of ``core_clk``
+     - 5.0 ns
+
+Each rising edge of ``axi_clk`` must still coincide with a rising edge of
+``core_clk`` at the pins. The constraints give ``axi_clk`` exactly twice
+the period of ``core_clk``, so read the views' ``axi_clk`` as 1,666.6 ps,
+not 1,666.7 ps, or the timer finds no common period for the paths between
+the clocks. The port budgets outside the block keep their absolute values
+(350 ps on the chains, 1.1 ns on AXI4-Lite, 500 ps on ``core_rst_n``,
+2.0 ns in shift), so the SoC's side of each path keeps the time it had at
+1 GHz and the block's side shrinks.
+
+``core_clk`` of the release 2.1 layout, from ``make fast-own-checks`` in
+run 020, over all 22,795 sinks, the 8 macro clock pins included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk``, run 020
+     - SS
+     - TT
+     - FF
+     - Limit
+   * - Insertion, latest sink
+     - 268.5 ps
+     - 197.8 ps
+     - 160.8 ps
+     - 350 ps
+   * - Earliest sink
+     - 207.7 ps
+     - 154.9 ps
+     - 127.0 ps
+     -
+   * - Skew
+     - 60.9 ps
+     - 42.9 ps
+     - 33.8 ps
+     - 80 ps
+
+The earliest sink at every corner is one reset tap flop
+(``u_eng[0].u_eng.rst_tap``, 207.7 ps at SS). Sign-off's mean arrivals in
+run 020 were 228.4, 170.9 and 140.7 ps for ``core_clk`` and 211.5, 159.1
+and 130.5 ps for ``axi_clk`` at SS, TT and FF, so ``axi_clk`` now arrives
+up to 17 ps before ``core_clk``; the Liberty views time the paths between
+the clocks with it.
+
+The timing views are ``views/release_2_1/tpmi_ss.lib``, ``tpmi_tt.lib``
+and ``tpmi_ff.lib``, written at 833.3 ps. ``make fast-own-checks`` found
+all 1,527 boundary arcs of the three views within 3% of flat timing of the
+release 2.1 layout. The netlist, SPEF, GDS and the constraints of both
+modes are written by ``make fast-views`` to ``build/fast/views``, and its
+``tpmi_func.sdc`` holds the 833.3 ps and 1,666.6 ps clocks. The scan
+chains hold 3,255 or 3,256 flops on chains 0 to 6 and 1,641 on chain 7,
+with the scan ports and their order unchanged. Power is 61.70 mW at TT,
+of which 15 mW is the statement's macro power, and the static drop 2.14%
+on VDD and 2.03% on VSS, in run 020. Budget the supply for the higher
+current: the standard cells draw about 1.2 times release 2.0's.

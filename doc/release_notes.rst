@@ -1,6 +1,49 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 is the 1.2 GHz speed grade of release 2.0: ``core_clk`` at
+833.3 ps and ``axi_clk`` at 1,666.6 ps, still divided by 2 from the same
+source, with scan shift at 200 MHz as before. It drops into the row of
+release 2.0 unchanged: its LEF abstract is release 2.0's byte for byte,
+with the same outline, pins, row pitch, macro places and power grid, and
+only the Liberty views are new. The function, register map, report word
+and throughput in cycles are those of release 1.1 (215, 3,280 and 3,524
+cycles), which is 179.2 ns a group at the new clock. The layout is new,
+made from the same sources by the release 2.0 flow with the grade's clock,
+synthesis at that clock and its own macro setup guard (plan, section
+Release 2.1). No RTL change was needed. Releases 1.0, 1.1 and 2.0 stay as
+they are, and ``make signoff`` rebuilds all three byte for byte before it
+signs off the four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Abstract (release 2.0's)
+     - ``views/release_2_1/tpmi.lef``, equal to ``views/release_2_0/tpmi.lef``
+   * - Timing models, functional mode at 833.3 ps
+     - ``views/release_2_1/tpmi_ss.lib``, ``tpmi_tt.lib``, ``tpmi_ff.lib``
+   * - Layout, netlist, parasitics and constraints
+     - ``make fast-views`` writes them to ``build/fast/views``
+
+Known limitations of release 2.1, beside those of release 2.0:
+
+* **Less setup margin.** Setup at SS is +26.9 ps at 833.3 ps, against
+  +34.8 ps at 1 GHz in release 2.0, and 10.4% of the cells are SLVT
+  (6.2%).
+* **Wider clock skew.** ``core_clk`` skew over every sink is 57.3 ps at SS
+  (37.9 ps in release 2.0), set by one early reset tap flop, inside the
+  80 ps limit. The registers at ports stay within 21.6 ps of the mean,
+  inside the grade's 41.7 ps window.
+* **More power.** 61.70 mW at TT and a static drop of 2.14%, against
+  53.94 mW and 1.86%.
+* **Thin hold, typical-only macro views and sampled DRC.** As in release
+  2.0 (+1.0 ps at FF after the 10 ps hold uncertainty).
+
 Release 2.0
 -----------
 

@@ -41,7 +41,9 @@ suites.
      - Chain latencies, report priority and back-pressure, registers,
        counters, and each reset alone counted in edges
    * - ``tests/unit/floorplan``
-     - The floorplan check on a good and a broken placed design
+     - The floorplan check on a good and a broken placed design, against
+       the dense start and die bound, and against a grade's abstract and
+       macro places
    * - ``tests/run_bench.sh``
      - The ten runs of the top-level testbench (``tb/README.rst``)
    * - ``make bench-random-start``
@@ -191,6 +193,23 @@ of release 1.0, and passed every bench run on the synthesized and the
 routed netlists from three random starts and from all ones. The
 equivalence checker proves the placed netlist of release 2.0 equal to the
 release 1.1 RTL (``make dense-equiv``, in CI).
+
+Release 2.1
+-----------
+
+Release 2.1 is built from the same copy of the sources as release 2.0, at
+833.3 ps, so the model, unit and bench results of release 1.1 stand for it.
+Sign-off reads a design description at the grade's clocks, so every bench
+run on the RTL and the netlists runs at ``+period_ns=0.8333``; the
+simulator rounds each half period to 1 ps, which makes an 834 ps clock.
+Sign-off's checks on ``signoff/tpmi_fast.toml`` in run 020 gave 99.18% of
+lines and 98.60% of branches, caught 27 of the 30 mutants over all
+modules and 20 of 20 in control logic, with the three survivors of
+release 1.0, and passed every bench run on the synthesized and the routed
+netlists at the grade's period, with the same cycle counts as release 1.1.
+The equivalence checker proves the placed netlist of release 2.1 equal to
+the release 1.1 RTL (``make fast-equiv``, in CI) and the routed netlist
+too (run 020). No RTL changed, so no new mutants were needed.
 
 Known weaknesses
 ----------------
