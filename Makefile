@@ -191,12 +191,12 @@ $(LAYOUT_PICTURE): $(BUILD)/8_final.def flow/layout_picture.py
 
 # Sign-off of the four releases, one whole run at a time, and the own
 # checks of what sign-off does not measure on each layout, beside that
-# release's run. Releases 1.0, 1.1 and 2.0 must first rebuild to their
-# recorded layouts, and release 2.1 must keep release 2.0's abstract.
+# release's run. Every release must first rebuild to its recorded layout,
+# and release 2.1 must keep release 2.0's abstract.
 signoff: $(BUILD)/8_final.gds views max-rank dense-gds dense-views fast-gds fast-views fast-grade-design
 	@mkdir -p $(CHECK_DIR) build/checks/max_rank $(DENSE_CHECK_DIR) $(FAST_CHECK_DIR)
 	@status=0; \
-	echo "signoff: earlier releases against their recorded layouts"; \
+	echo "signoff: releases against their recorded layouts"; \
 	sha256sum -c flow/release_layouts.sha256 || status=1; \
 	echo "signoff: release 2.1 abstract against release 2.0's"; \
 	cmp views/release_2_1/tpmi.lef views/release_2_0/tpmi.lef && echo "signoff: views/release_2_1/tpmi.lef is release 2.0's" || status=1; \
