@@ -908,11 +908,11 @@ The attempts therefore start with synthesis, in this order:
 
 #. Synthesis of the release 1.1 sources at 833.3 ps with the release's
    script, in release 2.0's core and macro places. It should map the final
-   adds as prefix adders for about 1% more cell area, and leave the
+   adds as faster adders for about 1% more cell area, and leave the
    worst paths at the first stage with LVT cells on them, which the
-   repair's VT swap then reaches. The SLVT share should fall from the
-   trial's 18.3% to about 10% (some 10,000 cells), well under the 32%
-   limit.
+   repair's VT swap then reaches, so that the SLVT share falls well below
+   the trial's 18.3% and far under the 32% limit. It came out at 10.4%
+   (about 10,100 cells, run 020).
 #. Clock offsets at the multiplier stages that still fail: the leaf of a
    failing half-product register is delayed by a buffer after the tree,
    up to about 40 ps at SS, which is the room between release 2.0's

@@ -16,7 +16,8 @@ made from the same sources by the release 2.0 flow with the grade's clock,
 synthesis at that clock and its own macro setup guard (plan, section
 Release 2.1). No RTL change was needed. Releases 1.0, 1.1 and 2.0 stay as
 they are, and ``make signoff`` rebuilds all three byte for byte before it
-signs off the four.
+signs off the four. The release run, run 021 (``runs/021_release_2_1.rst``),
+signed release 2.1 off at commit 4e550be.
 
 .. list-table::
    :header-rows: 1
