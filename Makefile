@@ -29,6 +29,13 @@ export FUNC_SDC SHIFT_SDC MACRO_HOLD_MARGIN_PS MACRO_SETUP_KEEP_PS
 export DIE_AREA_MAX MACRO_ARRANGEMENT MACRO_CHANNEL SCAN_BRANCH_ORDER
 export CORE_CLK_PERIOD CORE_SIZE MACRO_PLACES
 
+# Placement starts from the scan swap unless a release adds a stage between
+PLACE_START ?= 3_scan
+export PLACE_START SPARE_GRID SPARE_MIN_FREE SPARE_NEAREST SPARE_SLVT_UNITS
+export POST_GLOBAL_PLACE_TCL POST_STITCH_TCL PRE_CTS_TCL POST_CTS_TCL
+PLACE_HOOKS = $(POST_GLOBAL_PLACE_TCL) $(POST_STITCH_TCL)
+CTS_HOOKS = $(PRE_CTS_TCL) $(POST_CTS_TCL)
+
 # Synthesis meets the layout's clock unless a trial holds it to another
 SYNTH_CLK_PERIOD ?= $(CORE_CLK_PERIOD)
 
@@ -55,24 +62,38 @@ scan: $(BUILD)/3_scan.odb
 $(BUILD)/3_scan.odb: $(BUILD)/2_floorplan.odb flow/scan_swap.tcl flow/common.tcl $(RELEASE_SETTINGS)
 	BUILD_DIR=$(BUILD) $(PNR_CMD) flow/scan_swap.tcl 2>&1 | tee $(BUILD)/3_scan.log
 
+# Spare clusters, for a release that has them
+$(BUILD)/3_spare.odb: $(BUILD)/3_scan.odb flow/spares.tcl flow/common.tcl $(RELEASE_SETTINGS)
+	BUILD_DIR=$(BUILD) $(PNR_CMD) flow/spares.tcl 2>&1 | tee $(BUILD)/3_spare.log
+
 # Placement, chains and placed timing
 place: $(BUILD)/4_place.odb
 
-$(BUILD)/4_place.odb: $(BUILD)/3_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(RELEASE_SETTINGS)
+$(BUILD)/4_place.odb: $(BUILD)/$(PLACE_START).odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl $(RELEASE_SETTINGS) $(PLACE_HOOKS)
 	BUILD_DIR=$(BUILD) $(PNR_CMD) flow/place.tcl 2>&1 | tee $(BUILD)/4_place.log
 
 # OpenROAD for extraction
 OPENROAD ?= openroad
 
-# Floorplan and scan targets on the placed design
+# Floorplan and scan targets on the placed design, and the spare clusters
+# of a release that has them
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(BUILD)/4_place.def \
+  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) \
+  --utilization $(CORE_UTILIZATION) $(if $(DIE_AREA_MAX),--die-area-max $(DIE_AREA_MAX)) \
+  --pin-halo $(MACRO_HALO_PIN_SIDE) --halo $(MACRO_HALO) \
+  --signal-layers $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) \
+  --clock-layers $(MIN_CLK_ROUTING_LAYER)-$(MAX_CLK_ROUTING_LAYER) \
+  $(if $(OUTLINE_LEF),--outline-lef $(OUTLINE_LEF)) $(if $(MACRO_PLACES),--macro-places "$(MACRO_PLACES)") \
+  $(if $(SPARE_CLUSTERS),--spares --spare-clusters $(SPARE_CLUSTERS) --spare-reach $(SPARE_REACH))
 check-floorplan: $(BUILD)/4_place.odb
-	python3 scripts/check_floorplan.py $(BUILD)/4_place.def \
-	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) \
-	  --utilization $(CORE_UTILIZATION) $(if $(DIE_AREA_MAX),--die-area-max $(DIE_AREA_MAX)) \
-	  --pin-halo $(MACRO_HALO_PIN_SIDE) --halo $(MACRO_HALO) \
-	  --signal-layers $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) \
-	  --clock-layers $(MIN_CLK_ROUTING_LAYER)-$(MAX_CLK_ROUTING_LAYER) \
-	  $(if $(OUTLINE_LEF),--outline-lef $(OUTLINE_LEF)) $(if $(MACRO_PLACES),--macro-places "$(MACRO_PLACES)")
+	$(FLOORPLAN_CHECK)
+
+# The spares of the placed design against the final layout: none moved,
+# resized or removed
+check-spares:
+	@if [ -z "$(SPARE_CLUSTERS)" ]; then echo "check-spares: FAIL the release's settings name no spare clusters"; exit 1; fi
+	@status=0; $(FLOORPLAN_CHECK) --spare-final $(CHECK_DEF) || status=1; \
+	if [ $$status = 0 ]; then echo "check-spares: PASS"; else echo "check-spares: FAIL"; fi; exit $$status
 
 # Model tests, unit tests and the bench script
 test:
@@ -105,7 +126,7 @@ print-%:
 # Clock trees, then timing repair at SS and FF
 cts: $(BUILD)/5_cts.odb
 
-$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl flow/common.tcl flow/settings.mk $(FUNC_SDC) $(RELEASE_SETTINGS)
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/corners.tcl flow/common.tcl flow/settings.mk $(FUNC_SDC) $(RELEASE_SETTINGS) $(CTS_HOOKS)
 	BUILD_DIR=$(BUILD) $(PNR_CMD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log
 
 # Global route with setup repair, then detailed route
@@ -149,7 +170,8 @@ $(BUILD)/8_final.gds: $(BUILD)/8_final.odb flow/gds.py
 # corner, netlist and constraints. Each corner is timed in a session of its
 # own.
 VIEW_CORNERS = ss tt ff
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/tpmi_$(corner).lib) $(BUILD)/views/tpmi_shift.sdc $(BUILD)/views/tpmi.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/tpmi_$(corner).lib) $(BUILD)/views/tpmi_shift.sdc $(BUILD)/views/tpmi.gds \
+  $(addprefix $(BUILD)/views/,$(EXTRA_VIEWS))
 
 $(BUILD)/views/tpmi_%.lib: $(BUILD)/8_final.odb flow/views.tcl flow/corners.tcl flow/common.tcl $(FUNC_SDC) $(VIEW_TIMING_TCL)
 	@mkdir -p $(@D)
@@ -164,9 +186,14 @@ $(BUILD)/views/tpmi.gds: $(BUILD)/8_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The spare list of a release that has spares, as the placement wrote it
+$(BUILD)/views/spares.txt: $(BUILD)/8_final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/spares.txt $@
+
 # Copy the LEF abstract and the Liberty views into views/ for a commit.
 # Sign-off holds the copies equal to the ones make views builds.
-COMMITTED_VIEWS = tpmi.lef $(foreach corner,$(VIEW_CORNERS),tpmi_$(corner).lib)
+COMMITTED_VIEWS = tpmi.lef $(foreach corner,$(VIEW_CORNERS),tpmi_$(corner).lib) $(EXTRA_VIEWS)
 VIEWS_DIR ?= views
 update-views:
 	@mkdir -p $(VIEWS_DIR)
@@ -187,19 +214,22 @@ picture: layout-picture
 
 $(LAYOUT_PICTURE): $(BUILD)/8_final.def flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py --def $< \
-	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) -o $@
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) $(PICTURE_ARGS) -o $@
 
-# Sign-off of the four releases, one whole run at a time, and the own
+# Sign-off of the five releases, one whole run at a time, and the own
 # checks of what sign-off does not measure on each layout, beside that
 # release's run. Every release must first rebuild to its recorded layout,
-# and release 2.1 must keep release 2.0's abstract.
-signoff: $(BUILD)/8_final.gds views max-rank dense-gds dense-views fast-gds fast-views fast-grade-design
-	@mkdir -p $(CHECK_DIR) build/checks/max_rank $(DENSE_CHECK_DIR) $(FAST_CHECK_DIR)
+# and releases 2.1 and 2.2 must keep release 2.0's abstract.
+signoff: $(BUILD)/8_final.gds views max-rank dense-gds dense-views fast-gds fast-views fast-grade-design \
+  spare-gds spare-views spare-grade-design
+	@mkdir -p $(CHECK_DIR) build/checks/max_rank $(DENSE_CHECK_DIR) $(FAST_CHECK_DIR) $(SPARE_CHECK_DIR)
 	@status=0; \
 	echo "signoff: releases against their recorded layouts"; \
 	sha256sum -c flow/release_layouts.sha256 || status=1; \
-	echo "signoff: release 2.1 abstract against release 2.0's"; \
-	cmp views/release_2_1/tpmi.lef views/release_2_0/tpmi.lef && echo "signoff: views/release_2_1/tpmi.lef is release 2.0's" || status=1; \
+	for release in 2_1 2_2; do \
+	  echo "signoff: release $${release/_/.} abstract against release 2.0's"; \
+	  cmp views/release_$$release/tpmi.lef views/release_2_0/tpmi.lef && echo "signoff: views/release_$$release/tpmi.lef is release 2.0's" || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks > $(CHECK_DIR)/own-checks.log 2>&1 & \
 	checks=$$!; \
 	signoff run signoff/tpmi.toml --out build/signoff/tpmi || status=1; \
@@ -220,6 +250,11 @@ signoff: $(BUILD)/8_final.gds views max-rank dense-gds dense-views fast-gds fast
 	signoff run signoff/tpmi_fast.toml --out build/signoff/tpmi_fast || status=1; \
 	wait $$checks || status=1; \
 	cat $(FAST_CHECK_DIR)/own-checks.log; \
+	$(MAKE) --no-print-directory spare-own-checks > $(SPARE_CHECK_DIR)/own-checks.log 2>&1 & \
+	checks=$$!; \
+	signoff run signoff/tpmi_spare.toml --out build/signoff/tpmi_spare || status=1; \
+	wait $$checks || status=1; \
+	cat $(SPARE_CHECK_DIR)/own-checks.log; \
 	exit $$status
 
 .PHONY: cts route eco finish gds views update-views layout-picture signoff
@@ -518,6 +553,18 @@ FAST_VARS = BUILD=$(FAST) RELEASE_SETTINGS=flow/fast.mk RTL_FILES="$(MAX_RANK_RT
 fast-%: $(MAX_RANK_SRC)/applied
 	@$(MAKE) --no-print-directory $(FAST_VARS) $*
 
+# Release 2.2: release 2.1 with spare clusters in its base layers, laid out
+# anew in the same outline with the settings of flow/spare.mk, as
+# spare-TARGET. Its own checks add the spares' check against the final layout.
+SPARE ?= build/spare
+SPARE_CHECK_DIR ?= build/checks/spare
+SPARE_VARS = BUILD=$(SPARE) RELEASE_SETTINGS=flow/spare.mk RTL_FILES="$(MAX_RANK_RTL)" \
+  CHECK_DIR=$(SPARE_CHECK_DIR) CHECK_BENCH=$(MAX_RANK_SRC)/tb/tpmi_tb.sv VIEWS_DIR=views/release_2_2 \
+  LAYOUT_PICTURE=runs/tpmi_spare_layout.png OWN_CHECKS="$(OWN_CHECKS) check-spares"
+
+spare-%: $(MAX_RANK_SRC)/applied
+	@$(MAKE) --no-print-directory $(SPARE_VARS) $*
+
 # The grade's design description: release 1.1's at the grade's clocks, so
 # that its bench runs at the grade's period
 define GRADE_CLOCKS
@@ -545,7 +592,15 @@ stage-timing:
 	BUILD_DIR=$(BUILD) STAGE=$(TIMING_STAGE) WORK_DIR=$(BUILD)/timing/$(TIMING_STAGE) $(PNR_CMD) scripts/stage_timing.tcl
 	python3 scripts/stage_timing.py $(BUILD)/timing/$(TIMING_STAGE)
 
-.PHONY: stage-timing
+# Setup room by unit on the final layout at SS, extracted: endpoints under
+# each of the bounds that a metal-only change would spend
+SLACK_BANDS ?= 30 60 90 120
+unit-slack:
+	BUILD_DIR=$(BUILD) STAGE=8_final SPEF=$(BUILD)/8_final.spef SLACK_MAX=$(lastword $(SLACK_BANDS)) \
+	  WORK_DIR=$(BUILD)/timing/unit_slack $(PNR_CMD) scripts/stage_timing.tcl
+	python3 scripts/stage_timing.py $(BUILD)/timing/unit_slack --bands $(SLACK_BANDS)
+
+.PHONY: stage-timing unit-slack
 
 # Proofs of the mutant survivors
 include formal/formal.mk

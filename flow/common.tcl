@@ -93,6 +93,14 @@ proc check_macros {} {
   puts "macros: [llength $boxes] placed legally"
 }
 
+# Source the hook script that a release's settings name, if any
+proc run_hook {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    puts "hook: $name $::env($name)"
+    uplevel #0 [list source $::env($name)]
+  }
+}
+
 # Write a stage's database and DEF
 proc save_stage {name} {
   write_db $::env(BUILD_DIR)/$name.odb

@@ -34,7 +34,9 @@ puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the t
 
 # Build both trees through the unit and bank gates. CTS_ARGS bounds the
 # skew, which the builder would otherwise spend on setup.
+run_hook PRE_CTS_TCL
 clock_tree_synthesis {*}$::env(CTS_ARGS) -apply_ndr none
+run_hook POST_CTS_TCL
 report_cts -out_file $::env(BUILD_DIR)/5_cts_tree.txt
 
 # Hang each macro clock pin on the register tree of its gate, through a

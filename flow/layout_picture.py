@@ -54,6 +54,8 @@ LABEL_GAP = 5.0
 LABEL_SIZE = 3.0
 MACRO_LABEL_SIZE = 3.5
 MARGIN = 10.0
+FRAME = 1.5
+FRAME_WIDTH = 0.6
 
 # Legend sizes in pixels, for the bitmap font
 SWATCH = 10
@@ -264,6 +266,9 @@ def main():
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--start", help="DEF that a patch started from; cells not in it are drawn apart")
+    parser.add_argument("--mark", help="pattern of cell names to draw apart, in groups by its first group, "
+                        "each group framed")
+    parser.add_argument("--mark-label", default="marked cells", help="legend entry of the marked cells")
     args = parser.parse_args()
 
     # Read the cell sizes and the final layout
@@ -314,6 +319,24 @@ def main():
         units.append((None, ADDED_LABEL, ADDED_COLOR))
         print(f"layout-picture: {len(added)} cells added since {args.start}")
 
+    # Mark the cells that the pattern names, and frame each group of them
+    frames = []
+    if args.mark:
+        pattern = re.compile(args.mark)
+        groups = {}
+        for number, (name, box) in enumerate(cells):
+            match = pattern.match(name)
+            if not match:
+                continue
+            labels[number] = args.mark_label
+            key = match.group(1) if pattern.groups else name
+            groups[key] = groups[key] + box if key in groups else box.dup()
+        if not groups:
+            fail(f"no cell matches {args.mark}")
+        frames = [box.enlarged(FRAME, FRAME) for box in groups.values()]
+        units.append((None, args.mark_label, ADDED_COLOR))
+        print(f"layout-picture: {len(groups)} groups of cells matching {args.mark}")
+
     # Make a layer for each legend entry
     layout = db.Layout()
     layout.dbu = 0.001
@@ -340,6 +363,12 @@ def main():
         top.shapes(layers[label]).insert(box)
     for label, _ in legend:
         print(f"layout-picture: {counts[label]:6d} cells  {label}")
+    for frame in frames:
+        for edge in (db.DBox(frame.left, frame.bottom, frame.right, frame.bottom + FRAME_WIDTH),
+                     db.DBox(frame.left, frame.top - FRAME_WIDTH, frame.right, frame.top),
+                     db.DBox(frame.left, frame.bottom, frame.left + FRAME_WIDTH, frame.top),
+                     db.DBox(frame.right - FRAME_WIDTH, frame.bottom, frame.right, frame.top)):
+            top.shapes(layers[args.mark_label]).insert(edge)
 
     # Draw the macros with their instance names
     for name, master, box in macros:

@@ -1,7 +1,11 @@
 # tpmi placement
 
 source flow/common.tcl
-read_stage 3_scan
+if {[info exists ::env(PLACE_START)] && $::env(PLACE_START) ne ""} {
+  read_stage $::env(PLACE_START)
+} else {
+  read_stage 3_scan
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Place with timing. Keep the repair inside the placer off scan_en, whose
@@ -10,9 +14,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 unset_dont_touch [get_nets scan_en]
+run_hook POST_GLOBAL_PLACE_TCL
 
 # Stitch the chains by location
 source flow/scan_stitch.tcl
+run_hook POST_STITCH_TCL
 
 # Put a buffer at each signal port. An input then shows a neighbour one
 # small pin beside the edge, and an output net carries nothing inside the

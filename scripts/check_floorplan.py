@@ -2,6 +2,9 @@
 """Floorplan check of a placed tpmi DEF."""
 
 import argparse
+import bisect
+import heapq
+import math
 import re
 import sys
 
@@ -25,6 +28,31 @@ SIDE_FLIP = {
     "S": {"west": "east", "east": "west", "south": "north", "north": "south"},
     "FS": {"west": "west", "east": "east", "south": "north", "north": "south"},
 }
+
+# spare cell of each kind in a cluster
+SPARE_CELLS = {
+    **{f"dff{index}": "SDFHx1" for index in range(2)},
+    **{f"nand{index}": "NAND2x1" for index in range(4)},
+    **{f"nor{index}": "NOR2x1" for index in range(4)},
+    **{f"inv{index}": "INVx1" for index in range(6)},
+    **{f"aoi{index}": "AOI22x1" for index in range(2)},
+    **{f"oai{index}": "OAI22x1" for index in range(2)},
+    **{f"xor{index}": "XOR2x1" for index in range(2)},
+    **{f"ao{index}": "AO22x1" for index in range(4)},
+    **{f"buf{index}": "BUFx4" for index in range(2)},
+    "hb0": "HB1xp67",
+    "hb1": "HB4xp67",
+    "tielo": "TIELOx1",
+    "tiehi": "TIEHIx1",
+}
+SPARE_VTS = ("_ASAP7_75t_L", "_ASAP7_75t_SL")
+SPARE_NAME = re.compile(r"^spare_c(\d{2,})_([a-z]+\d*)$")
+CLUSTER_SPAN = 8.0
+ROW_SAMPLE = 0.5
+NEIGHBOURS = 16
+NEIGHBOUR_SHARE = 4
+UNIT_GATE = re.compile(r"^(u_[^.]+)\.(?:\S+\.)?u_gate\.u_icg$")
+CLOCK_BUFFERS = ("BUF", "CLKBUF", "INV", "HB")
 
 
 def read_lefs(paths):
@@ -71,7 +99,7 @@ def statements(lines):
             text = []
 
 
-def read_def(path):
+def read_def(path, sections=("COMPONENTS", "PINS", "NETS", "SPECIALNETS")):
     design = {"components": {}, "pins": {}, "nets": {}, "special": [], "rows": []}
     section = None
     body = []
@@ -93,9 +121,10 @@ def read_def(path):
                     section = words[0]
                     body = []
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
-                parse_section(design, section, body)
+                if section in sections:
+                    parse_section(design, section, body)
                 section = None
-            else:
+            elif section in sections:
                 body.append(line)
     return design
 
@@ -207,16 +236,20 @@ def pin_side(master):
     return sides.pop() if len(sides) == 1 else "mixed"
 
 
+def row_height(masters):
+    return max(m["size"][1] for m in masters.values() if m["class"] == "CORE WELLTAP")
+
+
 def check_outline(report, design, masters, args):
     dbu = design["dbu"]
     die = design["die"]
     rows = design["rows"]
-    row_height = max(m["size"][1] for m in masters.values() if m["class"] == "CORE WELLTAP")
+    height = row_height(masters)
     core = [
         min(row[0] for row in rows),
         min(row[1] for row in rows),
         max(row[2] for row in rows),
-        max(row[1] for row in rows) + round(row_height * dbu),
+        max(row[1] for row in rows) + round(height * dbu),
     ]
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
     used = 0.0
@@ -360,6 +393,17 @@ def check_macros(report, design, masters, core):
     report.check("macro orientation", faults, "S0 to S3 N FN N FN, back to back and flush north, register files at the east edge")
 
 
+def grown_box(component, masters, dbu, halo):
+    """Box of a macro grown by a halo that is given in the master's frame"""
+    left, bottom, right, top = halo
+    if component["orient"] in ("FN", "S"):
+        left, right = right, left
+    if component["orient"] in ("S", "FS"):
+        bottom, top = top, bottom
+    x0, y0, x1, y1 = component_box(component, masters, dbu)
+    return (x0 - left, y0 - bottom, x1 + right, y1 + top)
+
+
 def check_keepouts(report, design, masters, args):
     dbu = design["dbu"]
     components = design["components"]
@@ -379,14 +423,7 @@ def check_keepouts(report, design, masters, args):
         for value, edge in zip(halo, ("west", "south", "east", "north")):
             if value < round(wanted[edge] * dbu):
                 faults.append(f"{name} keep-out {value / dbu} um on its {edge} side, under {wanted[edge]} um")
-        # the halo is given in the master's frame
-        left, bottom, right, top = halo
-        if component["orient"] in ("FN", "S"):
-            left, right = right, left
-        if component["orient"] in ("S", "FS"):
-            bottom, top = top, bottom
-        x0, y0, x1, y1 = component_box(component, masters, dbu)
-        zones.append((name, x0 - left, y0 - bottom, x1 + right, y1 + top))
+        zones.append((name, *grown_box(component, masters, dbu, halo)))
     for name, component in components.items():
         master = masters.get(component["master"])
         if master is None or not master["class"].startswith("CORE") or component["place"] is None:
@@ -652,6 +689,372 @@ def check_layers(report, design, args):
     report.check("routing layers", faults, f"signals {args.signal_layers}, clocks {args.clock_layers}, supply straps on {' '.join(sorted(straps))}")
 
 
+def find_spares(design):
+    """Spare cells by cluster number and kind"""
+    clusters = {}
+    faults = []
+    for name in design["components"]:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match or match.group(2) not in SPARE_CELLS:
+            faults.append(f"{name} is not named spare_cNN_KIND")
+            continue
+        clusters.setdefault(match.group(1), {})[match.group(2)] = name
+    return dict(sorted(clusters.items(), key=lambda item: int(item[0]))), faults
+
+
+def spare_role(kind):
+    return kind.rstrip("0123456789")
+
+
+def signal_pins(master, direction):
+    return [pin for pin, data in master["pins"].items()
+            if data["direction"] == direction and data["use"] not in ("POWER", "GROUND")]
+
+
+def check_spare_contents(report, design, masters, args):
+    components = design["components"]
+    clusters, faults = find_spares(design)
+    cells = 0
+    slvt = 0
+    area = 0.0
+    for number, kinds in clusters.items():
+        missing = [kind for kind in SPARE_CELLS if kind not in kinds]
+        if missing:
+            faults.append(f"cluster {number} lacks {' '.join(missing)}")
+        for kind, name in kinds.items():
+            master = components[name]["master"]
+            if master not in [SPARE_CELLS[kind] + vt for vt in SPARE_VTS]:
+                faults.append(f"{name} is a {master}, not a {SPARE_CELLS[kind]} of LVT or SLVT")
+            width, height = masters[master]["size"]
+            area += width * height
+            cells += 1
+            slvt += master.endswith("_SL")
+    if not clusters:
+        faults.append("no spare clusters")
+    elif args.spare_clusters is not None and len(clusters) != args.spare_clusters:
+        faults.append(f"{len(clusters)} spare clusters, not {args.spare_clusters}")
+    report.check("spare contents", faults, f"{len(clusters)} clusters of {len(SPARE_CELLS)} cells, "
+                 f"{cells} cells ({slvt} SLVT), {area:.1f} um2")
+    return clusters
+
+
+def spare_zones(design, masters, args):
+    """Macro boxes grown by their keep-outs, at least the halos asked"""
+    dbu = design["dbu"]
+    zones = []
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if not master["class"].startswith("BLOCK") or component["place"] is None:
+            continue
+        side = pin_side(master)
+        wanted = {edge: args.pin_halo if side in (edge, "mixed") else args.halo
+                  for edge in ("west", "south", "east", "north")}
+        halo = component["halo"] or [0, 0, 0, 0]
+        grown = [max(value, round(wanted[edge] * dbu)) for value, edge in zip(halo, ("west", "south", "east", "north"))]
+        zones.append((name, *grown_box(component, masters, dbu, grown)))
+    return zones
+
+
+def cluster_centres(design, masters, clusters):
+    """Mean of the cell box centres of each cluster, in DEF units"""
+    dbu = design["dbu"]
+    centres = {}
+    for number, kinds in clusters.items():
+        boxes = [component_box(design["components"][name], masters, dbu) for name in kinds.values()
+                 if design["components"][name]["place"] is not None]
+        if boxes:
+            centres[number] = (sum(box[0] + box[2] for box in boxes) / 2 / len(boxes),
+                               sum(box[1] + box[3] for box in boxes) / 2 / len(boxes))
+    return centres
+
+
+def farthest_row_point(design, masters, zones, centres):
+    """Row point farthest from its nearest cluster centre, in um"""
+    dbu = design["dbu"]
+    half = row_height(masters) / 2
+    places = sorted((x / dbu, y / dbu) for x, y in centres.values())
+    xs = [x for x, y in places]
+    worst = (0.0, None)
+    for row_x0, row_y, row_x1 in design["rows"]:
+        y = row_y / dbu + half
+        rises = [(cy - y) ** 2 for cx, cy in places]
+        cuts = [(zx0 / dbu, zx1 / dbu) for name, zx0, zy0, zx1, zy1 in zones if zy0 / dbu < y < zy1 / dbu]
+        start, end = row_x0 / dbu, row_x1 / dbu
+        count = max(1, math.ceil((end - start) / ROW_SAMPLE))
+        for step in range(count + 1):
+            x = start + (end - start) * step / count
+            if any(low < x < high for low, high in cuts):
+                continue
+
+            # widen from the nearest centre in x until no nearer one can be
+            best = math.inf
+            right = bisect.bisect_left(xs, x)
+            left = right - 1
+            while right < len(xs) and (xs[right] - x) ** 2 < best:
+                best = min(best, (xs[right] - x) ** 2 + rises[right])
+                right += 1
+            while left >= 0 and (xs[left] - x) ** 2 < best:
+                best = min(best, (xs[left] - x) ** 2 + rises[left])
+                left -= 1
+            if best > worst[0] ** 2:
+                worst = (math.sqrt(best), (x, y))
+    return worst
+
+
+def check_spare_places(report, design, masters, args, core, clusters):
+    dbu = design["dbu"]
+    components = design["components"]
+    zones = spare_zones(design, masters, args)
+    faults = []
+    boxes = {}
+    for number, kinds in clusters.items():
+        for name in kinds.values():
+            component = components[name]
+            if component["place"] is None:
+                faults.append(f"{name} is not placed")
+                continue
+            if component["status"] not in ("FIRM", "FIXED"):
+                faults.append(f"{name} is {component['status']}, not FIRM or FIXED")
+            box = component_box(component, masters, dbu)
+            if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+                faults.append(f"{name} lies outside the core")
+            for zone, zx0, zy0, zx1, zy1 in zones:
+                if box[0] < zx1 and zx0 < box[2] and box[1] < zy1 and zy0 < box[3]:
+                    faults.append(f"{name} lies in the keep-out of {zone}")
+            boxes[name] = box
+
+    # overlaps, through a grid of 10 um buckets over the spares
+    bucket = 10 * dbu
+    grid = {}
+    for name, box in boxes.items():
+        for column in range(box[0] // bucket, (box[2] - 1) // bucket + 1):
+            for line in range(box[1] // bucket, (box[3] - 1) // bucket + 1):
+                grid.setdefault((column, line), []).append(name)
+    pairs = set()
+    for other, component in components.items():
+        if component["place"] is None:
+            continue
+        box = component_box(component, masters, dbu)
+        for column in range(box[0] // bucket, (box[2] - 1) // bucket + 1):
+            for line in range(box[1] // bucket, (box[3] - 1) // bucket + 1):
+                for name in grid.get((column, line), []):
+                    spare = boxes[name]
+                    if name != other and spare[0] < box[2] and box[0] < spare[2] and spare[1] < box[3] and box[1] < spare[3]:
+                        pairs.add(tuple(sorted((name, other))))
+    for first, second in sorted(pairs):
+        faults.append(f"{first} overlaps {second}")
+
+    # cluster spans
+    widest = 0.0
+    for number, kinds in clusters.items():
+        cluster = [boxes[name] for name in kinds.values() if name in boxes]
+        if not cluster:
+            continue
+        width = (max(box[2] for box in cluster) - min(box[0] for box in cluster)) / dbu
+        height = (max(box[3] for box in cluster) - min(box[1] for box in cluster)) / dbu
+        widest = max(widest, width, height)
+        if max(width, height) > CLUSTER_SPAN:
+            faults.append(f"cluster {number} spans {width:.2f} x {height:.2f} um, over {CLUSTER_SPAN:g} um")
+
+    # reach of the rows
+    centres = cluster_centres(design, masters, clusters)
+    reach, point = farthest_row_point(design, masters, zones, centres) if centres else (math.inf, None)
+    if not centres:
+        faults.append("no spare cells, so no row point reaches a cluster")
+    elif args.spare_reach is not None and reach > args.spare_reach:
+        faults.append(f"row point {point[0]:.2f} {point[1]:.2f} is {reach:.2f} um from the nearest cluster centre, "
+                      f"over {args.spare_reach:g} um")
+    where = f" at {point[0]:.2f} {point[1]:.2f}" if point else ""
+    report.check("spare places", faults, f"{len(boxes)} cells FIRM or FIXED in the core, clear of keep-outs and other cells, "
+                 f"clusters within {widest:.2f} um, rows within {reach:.2f} um of a cluster centre{where}")
+
+
+def check_spare_ties(report, design, masters, clusters):
+    nets = design["nets"]
+    components = design["components"]
+    faults = []
+    tied = 0
+    idle = 0
+    for number, kinds in clusters.items():
+        tie_nets = {}
+        for kind, pin in (("tielo", "L"), ("tiehi", "H")):
+            if kinds.get(kind):
+                tie_nets[kind] = net_of(kinds[kind], pin, nets)
+        own = {net for net in tie_nets.values() if net is not None}
+        for kind, name in kinds.items():
+            role = spare_role(kind)
+            master = masters[components[name]["master"]]
+            inputs = signal_pins(master, "INPUT")
+            outputs = signal_pins(master, "OUTPUT")
+            if role == "dff":
+                inputs, outputs = ["D"], []
+            elif role in ("tielo", "tiehi"):
+                outputs = []
+            for pin in inputs:
+                net = net_of(name, pin, nets)
+                if net is None:
+                    faults.append(f"{name} {pin} is open")
+                elif role == "dff" and net != tie_nets.get("tielo"):
+                    faults.append(f"{name} {pin} is on {net}, not on the tie-low net of cluster {number}")
+                elif net not in own:
+                    faults.append(f"{name} {pin} is on {net}, not on a tie net of cluster {number}")
+                else:
+                    tied += 1
+            for pin in outputs:
+                net = net_of(name, pin, nets)
+                loads = [member for member in nets[net]["members"] if member != (name, pin)
+                         and (member[0] == "PIN" or member[0] in components)] if net else []
+                if loads:
+                    faults.append(f"{name} {pin} drives {' '.join(loads[0])} on {net}")
+                else:
+                    idle += 1
+
+        # each tie net serves its own cluster alone
+        if tie_nets.get("tielo") is None:
+            faults.append(f"cluster {number} has no tie-low net")
+        for tie_net in sorted(own):
+            strangers = [instance for instance, pin in nets[tie_net]["members"]
+                         if (instance == "PIN" or instance in components) and not instance.startswith(f"spare_c{number}_")]
+            if strangers:
+                faults.append(f"tie net {tie_net} of cluster {number} reaches {strangers[0]}")
+    if not clusters:
+        faults.append("no spare cells to tie")
+    report.check("spare ties", faults, f"{tied} inputs on their own cluster's tie nets, {idle} outputs open")
+
+
+def clock_root(net, design, masters, through_gates):
+    """Source of a clock net past buffers and inverters, and past clock gates
+    other than the unit gates if asked"""
+    nets = design["nets"]
+    components = design["components"]
+    inverters = 0
+    seen = set()
+    while net is not None and net in nets and net not in seen:
+        seen.add(net)
+        members = nets[net]["members"]
+        ports = [pin for instance, pin in members if instance == "PIN"]
+        if ports:
+            return "port", ports[0], inverters
+        drivers = [instance for instance, pin in members if instance in components
+                   and masters[components[instance]["master"]]["pins"].get(pin, {}).get("direction") == "OUTPUT"]
+        if not drivers:
+            return "open", net, inverters
+        driver = drivers[0]
+        master = components[driver]["master"]
+        if master.startswith("ICG") and UNIT_GATE.match(plain(driver)):
+            return "unit gate", driver, inverters
+        if master.startswith("ICG") and through_gates:
+            net = net_of(driver, "CLK", nets)
+        elif master.startswith(CLOCK_BUFFERS):
+            inputs = signal_pins(masters[master], "INPUT")
+            if len(inputs) != 1:
+                return "cell", driver, inverters
+            inverters += master.startswith("INV")
+            net = net_of(driver, inputs[0], nets)
+        else:
+            return "clock gate" if master.startswith("ICG") else "cell", driver, inverters
+    return "open", net, inverters
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def unit_name(gate):
+    match = UNIT_GATE.match(plain(gate))
+    return match.group(1) if match else plain(gate)
+
+
+def check_spare_clocks(report, design, masters, clusters):
+    nets = design["nets"]
+    components = design["components"]
+    faults = []
+
+    # placed scan flops under unit gates, by their clock net
+    roots = {}
+    gated = []
+    for name, component in components.items():
+        if not component["master"].startswith("SDFH") or name.startswith("spare_") or component["place"] is None:
+            continue
+        net = net_of(name, "CLK", nets)
+        if net not in roots:
+            roots[net] = clock_root(net, design, masters, through_gates=True)
+        kind, gate, inverters = roots[net]
+        if kind == "unit gate":
+            gated.append((component["place"][0], component["place"][1], gate))
+
+    centres = cluster_centres(design, masters, clusters)
+    hung = {}
+    for number, kinds in clusters.items():
+        flops = [name for kind, name in kinds.items() if spare_role(kind) == "dff"]
+        if not flops or number not in centres:
+            continue
+        x, y = centres[number]
+        nearest = heapq.nsmallest(NEIGHBOURS, gated, key=lambda flop: (flop[0] - x) ** 2 + (flop[1] - y) ** 2)
+        votes = {}
+        for flop_x, flop_y, gate in nearest:
+            votes[gate] = votes.get(gate, 0) + 1
+        leader = max(votes, key=votes.get) if votes else None
+        near = f"the nearest unit is {unit_name(leader)} ({leader})" if leader else "no unit gate holds a flop nearby"
+        for flop in flops:
+            kind, root, inverters = clock_root(net_of(flop, "CLK", nets), design, masters, through_gates=False)
+            if kind == "port":
+                faults.append(f"{flop} is clocked from the ungated trunk {root}, not a unit gate; {near}")
+            elif kind == "open":
+                faults.append(f"{flop} CLK has no driver on net {root}; {near}")
+            elif kind != "unit gate":
+                faults.append(f"{flop} is clocked from {root} ({components[root]['master']}), not a unit gate; {near}")
+            elif votes.get(root, 0) < NEIGHBOUR_SHARE:
+                faults.append(f"{flop} hangs on {root} of {unit_name(root)}, which holds {votes.get(root, 0)} of the "
+                              f"{len(nearest)} scan flops nearest cluster {number}, under {NEIGHBOUR_SHARE}; {near}")
+            elif inverters % 2:
+                faults.append(f"{flop} sees {inverters} inverters below {root} of {unit_name(root)}")
+            else:
+                hung[root] = hung.get(root, 0) + 1
+    if not any(spare_role(kind) == "dff" for kinds in clusters.values() for kind in kinds):
+        faults.append("no spare flops to clock")
+    counts = ", ".join(f"{plain(gate)} {count}" for gate, count in sorted(hung.items()))
+    report.check("spare clocks", faults, f"spare flops by unit gate: {counts or 'none'}; "
+                 f"nearest units from {len(gated)} scan flops under {len({gate for x, y, gate in gated})} unit gates")
+
+
+def spot(place, orient, dbu):
+    return f"{place[0] / dbu:g} {place[1] / dbu:g} {orient}" if place else "no place"
+
+
+def check_spare_final(report, design, args):
+    """The spares of the placed DEF as they stand in the final one"""
+    final = read_def(args.spare_final, sections=("COMPONENTS",))
+    placed = {name: component for name, component in design["components"].items() if name.startswith("spare_")}
+    kept = {name: component for name, component in final["components"].items() if name.startswith("spare_")}
+    scale = design["dbu"] / final.get("dbu", design["dbu"])
+    faults = []
+    moved = resized = removed = 0
+    for name, component in placed.items():
+        other = kept.get(name)
+        if other is None:
+            removed += 1
+            faults.append(f"{name} is missing from {args.spare_final}")
+            continue
+        if other["master"] != component["master"]:
+            resized += 1
+            faults.append(f"{name} changed from {component['master']} to {other['master']}")
+        place = other["place"] and (round(other["place"][0] * scale), round(other["place"][1] * scale))
+        if place != component["place"] or other["orient"] != component["orient"]:
+            moved += 1
+            faults.append(f"{name} moved from {spot(component['place'], component['orient'], design['dbu'])} "
+                          f"to {spot(place, other['orient'], design['dbu'])}")
+    added = sorted(set(kept) - set(placed))
+    for name in added:
+        faults.append(f"{name} was added after placement")
+    if not placed:
+        faults.append("the placed DEF has no spares to compare")
+    print(f"floorplan check: spares in {args.spare_final}: {moved} moved, {resized} resized, {removed} removed, {len(added)} added")
+    report.check("spare final", faults, f"{len(placed)} spares with the same master, place and orientation in {args.spare_final}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -666,7 +1069,13 @@ def main():
     parser.add_argument("--port-reach", type=float, default=10.0)
     parser.add_argument("--outline-lef", help="LEF abstract whose die and signal pins the floorplan must keep")
     parser.add_argument("--macro-places", help="name, x, y and orientation (um, R0 or MY) of each macro to hold")
+    parser.add_argument("--spares", action="store_true", help="check the spare-cell clusters")
+    parser.add_argument("--spare-clusters", type=int, help="number of spare clusters expected")
+    parser.add_argument("--spare-reach", type=float, help="largest distance (um) from a row point to the nearest cluster centre")
+    parser.add_argument("--spare-final", help="final DEF whose spares must match those of the placed DEF")
     args = parser.parse_args()
+    if not args.spares and (args.spare_clusters is not None or args.spare_reach is not None or args.spare_final):
+        parser.error("--spare-clusters, --spare-reach and --spare-final need --spares")
 
     print(f"floorplan check: reading {args.def_file}")
     masters = read_lefs(args.lef)
@@ -692,6 +1101,16 @@ def main():
             check_macro_places(report, design, args)
     except (OSError, ValueError) as error:
         report.check("grade", [str(error)])
+    if args.spares:
+        clusters = check_spare_contents(report, design, masters, args)
+        check_spare_places(report, design, masters, args, core, clusters)
+        check_spare_ties(report, design, masters, clusters)
+        check_spare_clocks(report, design, masters, clusters)
+        if args.spare_final:
+            try:
+                check_spare_final(report, design, args)
+            except (OSError, ValueError, KeyError, IndexError) as error:
+                report.check("spare final", [f"cannot read {args.spare_final}: {error}"])
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

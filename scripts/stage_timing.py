@@ -12,7 +12,7 @@ from worst_paths import ReportError, parse_path  # noqa: E402
 TAG = "stage timing"
 MACROS = ("u_chbuf.g_sram", "u_score.g_bank")
 UNITS = (("u_eng", "engines"), ("u_gram", "Gram"), ("u_proj", "projection"), ("u_est", "estimator"),
-         ("u_score", "scorer"))
+         ("u_score", "scorer"), ("u_chbuf", "channel buffer"), ("u_sched", "scheduler"), ("u_regs", "registers"))
 ENDPOINT = re.compile(r"^(\S+)(?:\s+\(\S+\))?\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*(\(VIOLATED\)|\(MET\))?\s*$")
 
 
@@ -66,6 +66,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("work", help="folder with endpoints.txt, paths.txt and summary.txt")
     parser.add_argument("--paths", type=int, default=10, help="worst paths to describe")
+    parser.add_argument("--bands", type=float, nargs="*", default=[],
+                        help="slack bounds (ps): count each unit's endpoints below each, where endpoints.txt "
+                        "holds endpoints up to the largest")
     args = parser.parse_args()
     try:
         summary = open(f"{args.work}/summary.txt").read()
@@ -79,13 +82,15 @@ def main():
         print(f"{TAG}: FAIL {error}")
         return 1
 
+    failing = [slack for _, slack in endpoints if slack < 0]
     print(f"{TAG}: WNS {float(wns.group(1)):.1f} ps, TNS {float(tns.group(1)):.1f} ps, "
-          f"{len(endpoints)} failing endpoints")
+          f"{len(failing)} failing endpoints")
     by_unit = defaultdict(list)
     for endpoint, slack in endpoints:
         by_unit[unit_of(endpoint)].append(slack)
     for unit, slacks in sorted(by_unit.items(), key=lambda item: min(item[1])):
-        print(f"{TAG}: {unit}: {len(slacks)} endpoints, worst {min(slacks):.1f} ps, total {sum(slacks):.1f} ps")
+        bands = "".join(f", {sum(slack < bound for slack in slacks)} under {bound:g} ps" for bound in args.bands)
+        print(f"{TAG}: {unit}: {len(slacks)} endpoints, worst {min(slacks):.1f} ps, total {sum(slacks):.1f} ps{bands}")
 
     for path in paths[:args.paths]:
         cells = [cell for _, _, _, cell in path["points"][1:-1] if cell not in ("in", "out")]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Small placed DEF in the tpmi floorplan, whole, dense or with three faults, or the dense one's abstract."""
+"""Small placed DEF in the tpmi floorplan, whole, dense, broken or with spare clusters, or the dense one's abstract."""
 
 import sys
 
@@ -13,6 +13,33 @@ CELL = ("BUFx24_ASAP7_75t_L", 1.62)
 FLOP = ("SDFHx1_ASAP7_75t_L", 1.35)
 BUFFER = ("BUFx4f_ASAP7_75t_L", 0.432)
 WEST = ["srs_in_valid", "srs_in_re[0]", "srs_in_re[1]", "srs_in_re[2]", "rpt_in_valid", "rpt_in_ready"]
+GATE = ("ICGx1_ASAP7_75t_L", 0.972)
+CLOCK_BUFFER = ("BUFx4_ASAP7_75t_L", 0.378)
+
+# spare cluster row by row: kind, cell and width
+CLUSTER_ROWS = [
+    [("dff0", "SDFHx1", 1.35), ("dff1", "SDFHx1", 1.35), ("inv4", "INVx1", 0.162), ("inv5", "INVx1", 0.162),
+     ("tielo", "TIELOx1", 0.162), ("tiehi", "TIEHIx1", 0.162)],
+    [(f"nand{index}", "NAND2x1", 0.324) for index in range(4)] + [(f"nor{index}", "NOR2x1", 0.324) for index in range(4)]
+    + [(f"inv{index}", "INVx1", 0.162) for index in range(4)],
+    [("aoi0", "AOI22x1", 0.54), ("aoi1", "AOI22x1", 0.54), ("oai0", "OAI22x1", 0.54), ("oai1", "OAI22x1", 0.54),
+     ("xor0", "XOR2x1", 0.648), ("xor1", "XOR2x1", 0.648)],
+    [(f"ao{index}", "AO22x1", 0.486) for index in range(4)] + [("buf0", "BUFx4", 0.378), ("buf1", "BUFx4", 0.378),
+     ("hb0", "HB1xp67", 0.216), ("hb1", "HB4xp67", 0.378)],
+]
+INPUTS = {"NAND2x1": "A B", "NOR2x1": "A B", "INVx1": "A", "AOI22x1": "A1 A2 B1 B2", "OAI22x1": "A1 A2 B1 B2",
+          "XOR2x1": "A B", "AO22x1": "A1 A2 B1 B2", "BUFx4": "A", "HB1xp67": "A", "HB4xp67": "A"}
+
+# units with a spare cluster each: hierarchy, cluster x and first row, clock, SLVT gates
+UNITS = [
+    ("u_est", 8.0, 55, "core_clk", False),
+    ("u_proj", 85.0, 55, "core_clk", False),
+    ("u_eng\\[0\\].u_eng", 170.0, 55, "core_clk", True),
+    ("u_gram", 8.0, 290, "core_clk", True),
+    ("u_sched", 85.0, 290, "core_clk", False),
+    ("u_regs", 170.0, 290, "axi_clk", False),
+]
+UNIT_FLOPS = 19
 
 
 def dbu(value):
@@ -25,7 +52,116 @@ def east(name):
     return name.replace("_in_", "_out_", 1)
 
 
+def row_place(row):
+    return MARGIN + row * ROW, "N" if row % 2 == 0 else "FS"
+
+
+def spare_units(variant):
+    """Unit gates, a synthesis clock gate and flops under each, and a spare
+    cluster beside them, with their nets and the flops each chain gains"""
+    final = variant in ("spare_final", "spare_moved")
+    cells = []
+    nets = {}
+    links = {chain: [] for chain in range(8)}
+    reserved = []
+    core_flops = []
+    area = 0.0
+    for index, (path, x, first, clock, slvt) in enumerate(UNITS):
+        number = f"{index:02d}"
+        x = MARGIN + round((x - MARGIN) / SITE) * SITE
+        left = x - 100 * SITE
+        reserved.append((left - SITE, MARGIN + (first - 3) * ROW, x + 10.0, MARGIN + (first + 6) * ROW))
+
+        # unit gate, synthesis clock gate and scan_en buffer below the cluster
+        gate = f"{path}.u_gate.u_icg"
+        synthesis = f"clockgate$_{index + 1}"
+        enable = f"scan_en_{number}"
+        y, orient = row_place(first - 2)
+        cells.append((gate, GATE[0], left, y, orient, "PLACED"))
+        cells.append((synthesis, GATE[0], left + 1.08, y, orient, "PLACED"))
+        cells.append((f"scan_en_buffer_{number}", BUFFER[0], left + 2.16, y, orient, "PLACED"))
+        area += (2 * GATE[1] + BUFFER[1]) * ROW
+        gated = f"{path}_gclk"
+        nets.setdefault(clock, []).append((gate, "CLK"))
+        nets[f"{path}_enable"] = [(gate, "ENA")]
+        nets[f"{synthesis}_enable"] = [(synthesis, "ENA")]
+        nets.setdefault("scan_en_leaf", []).append((f"scan_en_buffer_{number}", "A"))
+        nets[enable] = [(f"scan_en_buffer_{number}", "Y"), (gate, "SE"), (synthesis, "SE")]
+        nets[gated] = [(gate, "GCLK"), (synthesis, "CLK")]
+        nets[f"{path}_gclk_{index + 1}"] = [(synthesis, "GCLK")]
+
+        # flops of the unit in the rows below and above the cluster, half
+        # under the synthesis clock gate
+        flops = []
+        for bit in range(UNIT_FLOPS):
+            row = first - 1 if bit < 10 else first + 4
+            y, orient = row_place(row)
+            name = f"{path}.state\\[{bit}\\]$_SDFF_PP0_"
+            cells.append((name, FLOP[0], left + 1.404 * (bit % 10), y, orient, "PLACED"))
+            nets[gated if bit < 10 else f"{path}_gclk_{index + 1}"].append((name, "CLK"))
+            nets[enable].append((name, "SE"))
+            nets[f"{name}_d"] = [(name, "D")]
+            flops.append(name)
+            area += FLOP[1] * ROW
+
+        # spare cluster, its inputs tied low and its flops on the unit gate
+        tie = f"spare_c{number}_lo"
+        nets[tie] = [(f"spare_c{number}_tielo", "L")]
+        for row, kinds in enumerate(CLUSTER_ROWS):
+            y, orient = row_place(first + row)
+            offset = x
+            for kind, master, width in kinds:
+                name = f"spare_c{number}_{kind}"
+                vt = "SL" if slvt and master in INPUTS and not master.startswith("HB") else "L"
+                if variant == "spare_stray" and name == "spare_c03_hb1":
+                    master = "HB1xp67"
+                status = "FIXED" if final else "FIRM"
+                spot = (offset, y)
+                if variant == "spare_stray" and name == "spare_c05_tiehi":
+                    status, spot = "PLACED", (35.0, 60.0 + ROW)
+                if variant == "spare_moved" and name == "spare_c01_nand2":
+                    spot = (offset + SITE, y)
+                cells.append((name, f"{master}_ASAP7_75t_{vt}", spot[0], spot[1], orient, status))
+                offset += width
+                area += width * ROW
+                pins = INPUTS.get(master, "D" if kind.startswith("dff") else "").split()
+                for pin in pins:
+                    if not (variant == "spare_open" and name == "spare_c02_aoi0" and pin == "B2"):
+                        nets[tie].append((name, pin))
+                if kind.startswith("dff"):
+                    source = gated
+                    if variant == "spare_trunk" and name == "spare_c04_dff1":
+                        source = clock
+                    elif variant == "spare_stray" and name == "spare_c00_dff0":
+                        source = f"{path}_gclk_{index + 1}"
+                    elif variant == "spare_stray" and name == "spare_c01_dff0":
+                        source = "u_est_gclk"
+                    nets[source].append((name, "CLK"))
+                    nets[enable].append((name, "SE"))
+                    flops.append(name)
+        if clock == "axi_clk":
+            links[7] += flops
+        else:
+            core_flops += flops
+
+        # clock tree of the final layout: a buffer under the unit gate
+        if final:
+            y, orient = row_place(first - 2)
+            buffer = f"clkbuf_{index}_0"
+            cells.append((buffer, CLOCK_BUFFER[0], left + 2.7, y, orient, "PLACED"))
+            area += CLOCK_BUFFER[1] * ROW
+            loads = nets[gated][1:]
+            nets[gated] = [(gate, "GCLK"), (buffer, "A")]
+            nets[f"clknet_{index}_0"] = [(buffer, "Y")] + loads
+
+    for position, name in enumerate(core_flops):
+        links[position % 7].append(name)
+    return cells, nets, links, reserved, area
+
+
 def main():
+    variant = sys.argv[1] if len(sys.argv) > 1 else "whole"
+    spares = variant.startswith("spare")
     broken = len(sys.argv) > 1 and sys.argv[1] == "broken"
     outline = len(sys.argv) > 1 and sys.argv[1] == "outline"
     dense = outline or (len(sys.argv) > 1 and sys.argv[1] == "dense")
@@ -52,10 +188,13 @@ def main():
     for name, master, x, y, orient, (w, h) in macros:
         zones.append((x - 6.0, y - 2.0, x + w + 6.0, y + h + 2.0))
 
+    # units and spare clusters, kept clear of the filling cells
+    units, unit_nets, links, reserved, area = spare_units(variant) if spares else ([], {}, {}, [], 0.0)
+    zones += reserved
+
     # cells row by row, clear of the keep-outs, to the utilization asked
     components = []
     needed = utilization * core_w * core_h - 4 * SRAM[0] * SRAM[1] - 2 * REGFILE[0] * REGFILE[1]
-    area = 0.0
     row = 0
     while area < needed and row < rows:
         y = MARGIN + row * ROW
@@ -115,8 +254,14 @@ def main():
             nets[f"{name}_d"] = [(name, "D")]
             previous = f"{name}_q"
             nets[previous] = [(name, "QN")]
+        for name in links.get(chain, []):
+            nets[previous].append((name, "SI"))
+            previous = f"{name}_q"
+            nets[previous] = [(name, "QN")]
         nets[previous].append((f"port_buffer_scan_out_{chain}", "A"))
         nets[f"scan_out[{chain}]"] = [(f"port_buffer_scan_out_{chain}", "Y"), ("PIN", f"scan_out[{chain}]")]
+    for name, members in unit_nets.items():
+        nets.setdefault(name, []).extend(members)
 
     out = sys.stdout
 
@@ -137,11 +282,13 @@ def main():
     for row in range(rows):
         orient = "N" if row % 2 == 0 else "FS"
         out.write(f"ROW ROW_{row} asap7sc7p5t {dbu(MARGIN)} {dbu(MARGIN + row * ROW)} {orient} DO {sites} BY 1 STEP {dbu(SITE)} 0 ;\n")
-    out.write(f"COMPONENTS {len(components) + len(macros)} ;\n")
+    out.write(f"COMPONENTS {len(components) + len(macros) + len(units)} ;\n")
     for name, master, x, y, orient, size in macros:
         out.write(f"    - {name} {master} + FIXED ( {dbu(x)} {dbu(y)} ) {orient} + HALO 6000 2000 2000 2000 ;\n")
     for name, master, x, y, orient in components:
         out.write(f"    - {name} {master} + PLACED ( {dbu(x)} {dbu(y)} ) {orient} ;\n")
+    for name, master, x, y, orient, status in units:
+        out.write(f"    - {name} {master} + {status} ( {dbu(x)} {dbu(y)} ) {orient} ;\n")
     out.write("END COMPONENTS\n")
     out.write(f"PINS {len(pins)} ;\n")
     for name, layer, x, y in pins:

@@ -111,5 +111,101 @@ else
   failed=$((failed + 1))
 fi
 
+# Spare clusters: the SLVT twins need their own LEF
+spare_lefs=("${lefs[@]}" --lef "$lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef")
+for variant in spare spare_final spare_moved spare_open spare_trunk spare_stray; do
+  python3 "$here/make_def.py" "$variant" > "$work/$variant.def"
+done
+spares=(--spares --spare-clusters 6 --spare-reach 75)
+
+# Run the check with the spare options on a DEF that must pass with the
+# summary given
+passes() {
+  local label=$1 log=$2 summary=$3
+  shift 3
+  echo "floorplan test: $label"
+  if python3 "$root/scripts/check_floorplan.py" "$@" > "$work/$log.log" 2>&1 && grep -q "^$summary$" "$work/$log.log"; then
+    grep "^PASS spare" "$work/$log.log"
+    echo "floorplan test: $label passes"
+    passed=$((passed + 1))
+  else
+    cat "$work/$log.log"
+    echo "floorplan test: $label fails"
+    failed=$((failed + 1))
+  fi
+}
+
+# Run the check on a DEF that must fail with the summary given and on
+# every fault line in the list
+fails_on() {
+  local label=$1 log=$2 summary=$3 patterns=$4
+  shift 4
+  echo "floorplan test: $label"
+  if python3 "$root/scripts/check_floorplan.py" "$@" > "$work/$log.log" 2>&1; then
+    cat "$work/$log.log"
+    echo "floorplan test: $label passes"
+    failed=$((failed + 1))
+    return
+  fi
+  local missing=""
+  while IFS= read -r pattern; do
+    grep -q -- "$pattern" "$work/$log.log" || missing="$pattern"
+  done <<< "$patterns"
+  if [ -z "$missing" ] && grep -q "^$summary$" "$work/$log.log"; then
+    grep "^FAIL\|^     " "$work/$log.log"
+    echo "floorplan test: $label fails on its faults"
+    passed=$((passed + 1))
+  else
+    cat "$work/$log.log"
+    echo "floorplan test: $label fails for another reason${missing:+, not on: $missing}"
+    failed=$((failed + 1))
+  fi
+}
+
+# Pass the placed spare floorplan against its final layout, and the final
+# layout, whose spare clocks run through the clock tree, on its own
+passes "spare floorplan" spare "13 passed, 0 failed" \
+  "$work/spare.def" "${spare_lefs[@]}" "${spares[@]}" --spare-final "$work/spare_final.def"
+passes "spare final layout" spare_final "12 passed, 0 failed" \
+  "$work/spare_final.def" "${spare_lefs[@]}" "${spares[@]}"
+
+# Fail a spare moved between the placed and the final layout
+fails_on "spare moved in the final layout" spare_moved "12 passed, 1 failed" \
+  "spare_c01_nand2 moved from 85.644 16.2 N to 85.698 16.2 N" \
+  "$work/spare.def" "${spare_lefs[@]}" "${spares[@]}" --spare-final "$work/spare_moved.def"
+
+# Fail a spare gate with an open input
+fails_on "spare gate with an open input" spare_open "12 passed, 1 failed" \
+  "spare_c02_aoi0 B2 is open" \
+  "$work/spare_open.def" "${spare_lefs[@]}" "${spares[@]}" --spare-final "$work/spare_final.def"
+
+# Fail a spare flop clocked from the ungated trunk
+fails_on "spare flop on the clock trunk" spare_trunk "12 passed, 1 failed" \
+  "spare_c04_dff1 is clocked from the ungated trunk core_clk, not a unit gate; the nearest unit is u_sched (u_sched.u_gate.u_icg)" \
+  "$work/spare_trunk.def" "${spare_lefs[@]}" "${spares[@]}" --spare-final "$work/spare_final.def"
+
+# Fail a wrong hold buffer, a tie cell loose in an SRAM, flops on a
+# synthesis clock gate and on a far unit, a cluster short of the count and
+# rows beyond a tight reach
+fails_on "stray spares" spare_stray "8 passed, 4 failed" \
+  "spare_c03_hb1 is a HB1xp67_ASAP7_75t_L, not a HB4xp67 of LVT or SLVT
+6 spare clusters, not 7
+spare_c05_tiehi is PLACED, not FIRM or FIXED
+spare_c05_tiehi lies in the keep-out of u_chbuf.g_sram.\[0.\].u_macro
+spare_c05_tiehi overlaps u_chbuf.g_sram.\[0.\].u_macro
+cluster 05 spans [0-9.]* x [0-9.]* um, over 8 um
+row point [0-9. ]* is [0-9.]* um from the nearest cluster centre, over 30 um
+spare_c00_dff0 is clocked from clockgate\$_1 (ICGx1_ASAP7_75t_L), not a unit gate
+spare_c01_dff0 hangs on u_est.u_gate.u_icg of u_est, which holds 0 of the 16 scan flops nearest cluster 01" \
+  "$work/spare_stray.def" "${spare_lefs[@]}" --spares --spare-clusters 7 --spare-reach 30
+
+# Fail the whole floorplan, which has no spares, on every spare check
+fails_on "whole floorplan against the spare checks" whole_spares "8 passed, 4 failed" \
+  "no spare clusters
+no spare cells, so no row point reaches a cluster
+no spare cells to tie
+no spare flops to clock" \
+  "$work/whole.def" "${spare_lefs[@]}" "${spares[@]}"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
