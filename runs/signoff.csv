@@ -75,3 +75,22 @@ tpmi_max_rank,setup_slack_ns,0.037962
 tpmi_max_rank,synth_cells,88919
 tpmi_max_rank,timed_endpoints,101752
 tpmi_max_rank,wire_length_um,590269
+tpmi_spare,bench_group_cycles,215
+tpmi_spare,bench_idle_end_ns,18520
+tpmi_spare,bench_idle_start_ns,16018
+tpmi_spare,bench_load_end_ns,15978
+tpmi_spare,bench_load_start_ns,430
+tpmi_spare,bench_report_latency_cycles,3524
+tpmi_spare,bench_user_cycles,3280
+tpmi_spare,cell_area_um2,16833.4
+tpmi_spare,core_area_um2,33851.8
+tpmi_spare,die_area_um2,34699.4
+tpmi_spare,excepted_endpoints,0
+tpmi_spare,exceptions,2
+tpmi_spare,hold_slack_ns,0.001117
+tpmi_spare,period_ns,0.8333
+tpmi_spare,power_mw,62.1015
+tpmi_spare,setup_slack_ns,0.017947
+tpmi_spare,synth_cells,89913
+tpmi_spare,timed_endpoints,101944
+tpmi_spare,wire_length_um,559590
