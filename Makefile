@@ -602,5 +602,18 @@ unit-slack:
 
 .PHONY: stage-timing unit-slack
 
+# Clock arrivals of the spare flops against their units' registers, at SS
+# and FF on the final layout
+unit-arrivals:
+	@for corner in ss ff; do \
+	  if [ $$corner = ss ]; then libs="$(SLOW_LIB_FILES)"; else libs="$(FAST_LIB_FILES)"; fi; \
+	  CORNER=$$corner LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" LIB_FILES="$$libs" DESIGN=$(CHECK_DEF) \
+	    SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(CHECK_SPEF) SPARES=$(BUILD)/spares.txt \
+	    $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/unit_arrivals.tcl 2>&1 \
+	    | grep '^unit arrivals' || exit 1; \
+	done
+
+.PHONY: unit-arrivals
+
 # Proofs of the mutant survivors
 include formal/formal.mk

@@ -48,6 +48,9 @@ figure.
        both modes
      - 5 ps
 
+Release 2.2 adds an eighth, ``check-spares`` (below), to its own
+checks.
+
 Running the checks
 ------------------
 
@@ -304,6 +307,49 @@ what limits the path:
   clock pin. The slack is the data path delay less the skew, the hold time
   and the hold uncertainty, plus the clock reconvergence credit.
 
+Spare cells
+-----------
+
+The floorplan check (``scripts/check_floorplan.py``, ``make
+check-floorplan``) holds the outline, macros, keep-outs, pins, chains,
+port buffers and layers of the placed design. For a release with spare
+clusters (``SPARE_CLUSTERS`` in its settings, release 2.2) it adds five
+checks of the spares:
+
+* contents: every ``spare_*`` cell belongs to a cluster ``spare_cNN``, and
+  each cluster holds exactly its 32 cells of the right kinds and drives,
+  LVT or SLVT; the cluster count is ``SPARE_CLUSTERS``;
+* places: every spare FIRM or FIXED in the core, outside every macro's
+  keep-out, on no other cell, each cluster within 8 um, and the farthest
+  point of a row (sampled every 0.5 um outside the keep-outs) within
+  ``SPARE_REACH`` of a cluster centre;
+* ties: every input of a spare gate or hold buffer on one of its own
+  cluster's tie nets, each flop's data input on the tie-low net, no spare
+  output loaded, and no tie net reaching another cell;
+* clocks: each spare flop's clock traced up through buffers and inverters
+  to a unit's own gate (``u_UNIT.u_gate.u_icg``), never to a synthesis
+  clock gate or the port, of a unit that holds at least 4 of the 16 scan
+  flops nearest the cluster;
+* final: with ``--spare-final``, every spare of the placed design in the
+  final layout with the same master, place and orientation, and none
+  added.
+
+The existing chain check holds the spare flops on a chain of their
+clock's domain with ``scan_en`` reaching them. ``check-spares`` runs the
+whole floorplan check on the placed design with ``--spare-final`` on the
+final layout, and prints ``check-spares: PASS`` or ``FAIL``; CI runs the
+floorplan check, the first four spare checks included, on the placed
+design. The test ``tests/unit/floorplan/run.sh`` passes a small floorplan
+with six clusters against its final layout and the final layout alone,
+and fails a spare moved in the final layout, a spare gate with an open
+input, a spare flop on the ungated trunk, a floorplan with nine faults of
+the other spare checks, and a floorplan without spares.
+
+The check takes FIRM and FIXED alike, as OpenROAD writes both as FIXED in
+DEF, accepts either VT for any spare, and does not check the site grid or
+row orientation of the spares, which the flow's ``check_placement`` and
+sign-off's placement check judge.
+
 Last results
 ------------
 
@@ -385,6 +431,17 @@ flush (1,641 to 3,256 flops), 0 unknown control samples, SLVT 10.4% of
 arcs within 3%, and hold at the macro inputs +6.2 ps at FF. The idle check
 first failed there on the clock count (37,285 toggles against 37,317 at the
 nominal period), which led to counting at the simulated period.
+
+On the release 2.2 layout of run 022 (``runs/022_spare_signoff.rst``),
+``make spare-own-checks`` at 833.3 ps passed every check: 8 of 8 chains
+flush (1,645 to 3,273 flops, the 124 spare flops in), 0 unknown control
+samples, SLVT 9.6% of 98,746 cells, ``core_clk`` insertion 276.3 / 202.5 /
+164.0 ps and skew 38.6 / 32.3 / 32.6 ps at SS / TT / FF over 22,915 sinks
+with the spares, idle power 3.5% (0.888 of 25.545 mW), 1,527 of 1,527
+Liberty arcs within 3%, hold at the macro inputs +7.6 ps at FF, and
+``check-spares`` with its five spare checks. The first sign-off of that
+release had failed hold at the spare flops' scan hops, which the floorplan
+check does not judge; sign-off's timing does.
 
 Tests of the scripts
 --------------------

@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in
 it. Each finding below came with a failing case, and the plan was changed as
 stated. A second reading of the plan added S1 to S3. The last column names
 the test or run that covers the finding. A review of the release 1.1 plan
-added E1 to E3, and a review of the release 2.0 plan D1 to D5, and a review of the release 2.1 plan F1 to F5. Bench runs are the ``+test=`` runs
+added E1 to E3, and a review of the release 2.0 plan D1 to D5, a review of the release 2.1 plan F1 to F5, and a review of the release 2.2 plan G1 to G4. Bench runs are the ``+test=`` runs
 of ``tb/tpmi_tb.sv``, model tests are under ``model/tests``, and unit tests
 under ``tests/unit``.
 
@@ -298,3 +298,52 @@ under ``tests/unit``.
      - Only the standard-cell part scales; the integration notes give
        sign-off's figure at 833.3 ps.
      - Sign-off power of the grade (run 020)
+   * - G1
+     - major
+     - Spare flops clocked from the ungated trunk arrive like release
+       2.1's reset tap, 207.7 ps against a latest sink at 268.5 ps at SS
+       (34 ps of spread at FF). A used spare that drives a gated engine
+       register through one NAND2 gives 34 to 42 ps of data against about
+       49 ps of requirement at FF, so hold misses by 7 to 15 ps, and a
+       metal change can add no hold buffer.
+     - Each spare flop hangs on the gate of the nearest unit before the
+       tree is built, so that it arrives within that unit's spread; the
+       spare list names its gate. Every cluster holds two hold buffers.
+     - ``check-clocks`` over every sink, spares included; the floorplan
+       check's spare clocks (each spare flop under a unit gate that holds
+       the flops around it), in CI and in ``check-spares``; the spare list
+       in the integration notes
+   * - G2
+     - major
+     - Spare scan flops with scan input and enable tied low: the floorplan
+       check counts every scan flop and would report about 120 flops on no
+       chain and ``scan_en`` missing at them; the stitch would take them
+       into chains with their enable tied, so the flush fails; and a spare
+       used later is a working flop on no chain, against full scan.
+     - Spare flops are stitched into their domain's chains with scan
+       enable on ``scan_en`` and only the data input tied low; the
+       ``core_clk`` chains grow by 17 flops and chain 7 by 4.
+     - ``check-scan`` flush over the longer chains; the floorplan check's
+       chains and ``scan_en`` reach, in CI
+   * - G3
+     - minor
+     - A fix of 20 gates and 4 flops in an engine takes about 33 x1 LVT
+       cells from two clusters up to 20 um apart: each inserted inverter
+       then drives about 7 fF and adds about 30 ps at SS, on paths that
+       signed off with +26.9 ps and can no longer be upsized or swapped.
+     - Clusters over the engines and the Gram take SLVT twins of their
+       gates; 6 INV and 4 AO22 a cluster; the plan states the slack a
+       change needs (about 45 ps a gate, 38 ps from an SLVT cluster) and
+       the integration notes give each unit's room and which spares to
+       use where it is short.
+     - The reach and slack figures of the plan; ``make spare-unit-slack``
+       on the release 2.2 layout; the spare list in the integration notes
+   * - G4
+     - minor
+     - Idle power at 0.5 uW per spare flop: the library gives about 1 uW
+       per running scan flop at 1.2 GHz and TT, and the leaf wire to about
+       60 grid points adds about 0.1 mW, so about 4.8% on the ungated
+       trunk, not 4.3%.
+     - With the spares on the units' gated trees most stop in idle; the
+       plan derives the figure from where they hang.
+     - ``check-idle-power`` on the release 2.2 layout

@@ -858,3 +858,198 @@ with the scan ports and their order unchanged. Power is 61.70 mW at TT,
 of which 15 mW is the statement's macro power, and the static drop 2.14%
 on VDD and 2.03% on VSS, in run 020. Budget the supply for the higher
 current: the standard cells draw about 1.2 times release 2.0's.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with spare cells in its base layers, for a
+functional fix after the SoC's base masks are made. For the SoC it is
+release 2.1: the LEF abstract ``views/release_2_2/tpmi.lef`` is release
+2.0's byte for byte (the outline, pins, row pitch, layers and supply
+straps), and the clocks (833.3 and 1,666.6 ps, 5.0 ns in shift), register
+map, report word and report chain are those of release 2.1. The timing
+views ``views/release_2_2/tpmi_ss.lib``, ``tpmi_tt.lib`` and
+``tpmi_ff.lib`` are new, and the scan chains are longer: 3,272 or 3,273
+flops on chains 0 to 6 and 1,645 on chain 7 (3,255, 3,256 and 1,641 in
+release 2.1), with the scan ports and their order unchanged, so the
+SoC's test patterns must be generated again.
+
+Spares
+~~~~~~
+
+62 clusters of 32 cells (1,984 cells, 223.3 um2), each in 4 rows and at
+most 3.5 um wide: 2 ``SDFHx1``, 4 ``NAND2x1``, 4 ``NOR2x1``, 6 ``INVx1``,
+2 ``AOI22x1``, 2 ``OAI22x1``, 2 ``XOR2x1``, 4 ``AO22x1``, 2 ``BUFx4``,
+one ``HB1xp67``, one ``HB4xp67``, one ``TIELOx1`` and one ``TIEHIx1``.
+They stand on a grid of 13 x 6 cells of 20.0 x 21.7 um over the
+standard-cell area, none under an SRAM, a register file or their
+keep-outs, and no point of a row is more than 15.4 um from a cluster
+centre. Cells are named ``spare_cNN_KIND`` (``spare_c07_nand2``,
+``spare_c07_dff0``). Every gate input is on the cluster's tie-low net
+(``spare_cNN_lo``: flop data, NAND2, NOR2, INV, BUFx4, hold buffers) or
+tie-high net (``spare_cNN_hi``: AOI22, OAI22, XOR2, AO22), and every gate
+output is open. ``views/release_2_2/spares.txt``, written by the flow,
+gives each cluster's centre, the unit and gate that clock its flops,
+their domain and the VT of its gates.
+
+Each spare flop is on the gated clock of the unit around it, on the output
+of that unit's own clock gate, and on a scan chain of its domain with its
+scan enable on ``scan_en``; only its data input is tied. A used spare flop
+therefore loads only while that gate is open, like the unit's own
+registers, and in shift like every scan flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 10 10 42
+
+   * - Gate of the spare flops
+     - Domain
+     - Gates
+     - Flops
+     - Clusters
+   * - ``u_eng[0].u_eng.u_gate.u_icg``
+     - ``core_clk``
+     - SLVT
+     - 26
+     - 09 10 11 12 22 23 24 25 31 32 33 34 43
+   * - ``u_eng[1].u_eng.u_gate.u_icg``
+     - ``core_clk``
+     - SLVT
+     - 30
+     - 29 30 38 39 40 47 48 49 50 56 57 58 59 60 61
+   * - ``u_gram.u_gate.u_icg``
+     - ``core_clk``
+     - SLVT
+     - 10
+     - 04 05 17 18 19
+   * - ``u_est.u_gate.u_icg``
+     - ``core_clk``
+     - LVT
+     - 22
+     - 00 03 13 14 15 16 26 27 35 44 53
+   * - ``u_chbuf.u_gate.u_icg``
+     - ``core_clk``
+     - LVT
+     - 14
+     - 28 36 37 45 46 54 55
+   * - ``u_proj.u_gate.u_icg``
+     - ``core_clk``
+     - LVT
+     - 10
+     - 06 07 08 20 21
+   * - ``u_score.u_gate.u_icg``
+     - ``core_clk``
+     - LVT
+     - 8
+     - 41 42 51 52
+   * - ``u_regs.u_gate.u_icg``, the register write path
+     - ``axi_clk``
+     - LVT
+     - 4
+     - 01 02
+
+The scheduler is too small for a cluster of its own; its fixes take the
+clusters of the estimator and the channel buffer around it. In run 022
+the spare flops of each unit arrived within the span of that unit's
+registers at SS and FF (``make spare-unit-arrivals``).
+
+Setup room by unit
+~~~~~~~~~~~~~~~~~~
+
+A gate that a metal change puts on a path costs about 45 ps at SS from a
+cluster 20 um away with LVT cells, and about 38 ps from an SLVT cluster
+(plan, section Release 2.2). The table gives the setup endpoints of each
+unit under 30, 60 and 90 ps at SS on the release 2.2 layout
+(``make spare-unit-slack``, run 022). This reading is the flow's own
+timer with the constraints' derates, and reads 18.8 ps below sign-off's
+worst setup slack of +17.9 ps on the same layout, so it errs on the safe
+side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 14 14 14 14
+
+   * - Unit
+     - Worst
+     - Under 30 ps
+     - Under 60 ps
+     - Under 90 ps
+     - Gates a change may add on its worst path
+   * - Engines
+     - -0.9 ps
+     - 44
+     - 344
+     - 620
+     - none on the multiplier stages
+   * - Gram unit
+     - +18.9 ps
+     - 3
+     - 42
+     - 93
+     - none on its multipliers
+   * - Estimator
+     - +25.3 ps
+     - 1
+     - 73
+     - 172
+     - none on its sine rotation
+   * - Projection
+     - +33.9 ps
+     - 0
+     - 9
+     - 18
+     - none
+   * - Scorer
+     - +86.6 ps
+     - 0
+     - 0
+     - 2
+     - 1 to 2
+   * - Control, chains, channel buffer, scheduler, registers
+     - +106.1 ps or more
+     - 0
+     - 0
+     - 0
+     - 2 or more
+
+Endpoints not counted have more than 120 ps. Of the engines' 344
+endpoints under 60 ps, 321 are registers of their multipliers (half
+products and products), and so are all 42 of the Gram's and 68 of the
+estimator's 73; the other engine endpoints under 60 ps are datapath sums
+(``sum_q``, ``high_part_q``). Control and state registers, where a
+functional fix is most likely, are not among them. Where slack is short,
+take the SLVT clusters over the engines and the Gram, put a ``BUFx4`` at
+the start of any detour longer than 20 um, and keep the change to the
+cluster nearest the path.
+
+A metal-only change on release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. Write the fix in the RTL and synthesize the changed logic for the
+   spare cell set alone (the cluster's kinds and drives), and compare it
+   with the release netlist to find the cells to add and the pins to
+   rewire, as release 1.1's patch did.
+#. Choose spares from the clusters nearest the changed logic, from
+   ``views/release_2_2/spares.txt``; a flop only from a cluster whose gate
+   clocks the unit that the fix belongs to. A new register bit of the
+   register block uses a spare flop of cluster 01 or 02, which loads on
+   register writes; its read-back takes an AO22 of the read multiplexer's
+   cluster.
+#. On the release 2.2 database (``build/spare/8_final.odb``), take each
+   used input off its tie net and connect it, connect the used outputs,
+   and for a used flop its data input alone: its clock, scan input and
+   scan enable stay. Then route the changed nets incrementally (remove
+   their wires, global route, detailed route) and add no cell, move none
+   and keep the fill.
+#. Judge it with sign-off's ``[frozen]`` table against the release 2.2
+   layout, ``keep = ["base_layers", "ports", "pins", "outline"]`` and
+   ``layers = ["M1", "M8", "M9"]``, beside every check of a release:
+   setup and hold at SS, TT and FF in both modes, equivalence with the
+   new RTL, the scan flush and the own checks. A metal change can add no
+   hold buffer: where hold is short, wire one of the cluster's two hold
+   buffers into the path.
+#. Write new Liberty views; the LEF abstract stays release 2.0's.
+
+The layout's figures are in the README and run 023: setup +17.9 ps at SS,
+hold +1.1 ps at FF, 62.10 mW at TT and a static drop of 2.14% on VDD and
+2.03% on VSS; the idle share of standard-cell power is 3.5%.

@@ -955,6 +955,227 @@ Without an RTL change the cycle counts stay those of release 1.1: 215
 cycles a group and 3,280 a 16-group user, which is 179.2 ns and 2.73 us at
 the grade's clock.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with spare cells designed into its base layers,
+so that the next functional fix after the SoC's base masks can be made in
+metal alone. Release 2.1 has no cell that a metal change could use, and
+releases 1.1, 2.0 and 2.1 each changed the base. Release 2.2 is a new
+layout from the same sources: release 1.1's function and testbench,
+release 2.1's clocks (833.3 and 1,666.6 ps) and synthesis, and release
+2.0's outline, pins, macro places and power grid, so that its LEF abstract
+is release 2.0's byte for byte. It is laid out by the release 2.1 flow
+with a spare-cell stage, with the settings of ``flow/spare.mk``, in
+``build/spare`` (``make spare-TARGET``). Releases 1.0 to 2.1 stay as they
+are, and ``make signoff`` still holds their layouts to the recorded DEF
+hashes.
+
+Changes the spares serve
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are sized for two classes of late change, each within one
+unit:
+
+* A logic fix of up to about 20 gates and 4 flops: a wrong condition, a
+  missing term or a changed constant. A used spare flop needs about three
+  more cells (its load multiplexer, an inverter for the inverted output
+  and a reset term), so such a fix takes about 33 cells from two clusters.
+* One global control bit in an existing ``axi_clk`` register that has a
+  write enable, with its write, its read-back and a gate at its use in a
+  ``core_clk`` unit. The bit comes from a spare flop over the register
+  block, clocked by the register write path's gate, so that it loads only
+  on a write, like the register around it; its read-back takes an AO22 of
+  the read multiplexer, and its use a NAND2 or AO22 in the unit. The bit
+  reaches the ``core_clk`` unit as the register fields do today, as a
+  level timed between the clocks.
+
+Per-user fields, new memories, wide datapath changes and anything that
+needs a new clock gate, a new port or a new reset stay functional ECOs,
+with a new base, as release 1.1 was.
+
+A metal change can add no cell: it can't add a hold buffer, upsize a
+driver or swap a VT afterwards. The spares are therefore cells of the
+design's own set, timed like its own registers and gates, and each
+cluster holds its own delay and drive cells.
+
+Clusters
+~~~~~~~~
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Cells
+     - Count
+     - Use
+   * - ``SDFHx1``, the design's scan flop
+     - 2
+     - Registers; on their domain's chain
+   * - ``NAND2x1``, ``NOR2x1``
+     - 4 + 4
+     - Conditions and terms
+   * - ``INVx1``
+     - 6
+     - Inversions, the flop's inverted output
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2 + 2
+     - Two-level terms
+   * - ``XOR2x1``
+     - 2
+     - Compares and parity
+   * - ``AO22x1``
+     - 4
+     - A multiplexer with one inverter, and the load multiplexer of a flop
+       on a free clock
+   * - ``BUFx4``
+     - 2
+     - Drive over a long detour
+   * - ``HB1xp67``, ``HB4xp67``
+     - 1 + 1
+     - Hold delay, the least and the most of the hold repair's cells
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 + 1
+     - The cluster's tie nets
+
+That is 32 cells and 3.60 um2 a cluster, at the drives that
+``DONT_USE_CELLS`` leaves, so that a change synthesized for this cell set
+maps onto the spares one for one. The clusters are 4 rows high and at most
+3.46 um wide. Every spare gate input is tied to one of the cluster's two
+tie nets: the flops' data inputs, NAND2, NOR2, INV, BUFx4 and hold-buffer
+inputs to the tie-low net, and the AOI22, OAI22, XOR2 and AO22 inputs to
+the tie-high net, so that neither tie cell drives more than 36 inputs
+(the tie cells' limit is 46 fF). Spare gate outputs stay open. The
+cells are named ``spare_cNN_KIND`` (``spare_c07_nand2``), the tie nets
+``spare_cNN_lo`` and ``spare_cNN_hi``.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+The spare stage (``flow/spares.tcl``) runs after the scan swap, before
+global placement. It divides the core into a grid of 13 x 6 cells of
+20.0 x 21.7 um, and puts one cluster at the free footprint nearest the
+centre of each grid cell that has at least a quarter of its area in free
+rows. Free means in a row, off the taps, and outside every macro grown by
+6 um left and right and 2 um above and below and outside the pin-side
+bands. The 16 grid cells over the SRAM columns fail that, which leaves 62
+clusters: 1,984 cells and 223.3 um2. No point of a standard-cell row is
+more than 15.4 um from a cluster centre (the floorplan check measures it),
+the farthest being beside the south ends of the SRAM columns. The
+clusters are placed FIRM, so that global placement, the tree and the
+repairs see them and keep out of their sites.
+
+Reach costs drive delay as much as wire. At SS an ``INVx1`` turns in
+about 12 ps unloaded and in 45 ps into 7 fF, about 20 um of detour; its
+SLVT twin in 10 and 38 ps, and a ``BUFx4`` in 27 and 37 ps. Each gate
+that a change puts on a path from a cluster 20 um away therefore costs
+about 45 ps at SS with LVT cells and 38 ps with SLVT twins, against about
+15 ps for a gate placed in the path by synthesis. A change of k gates in
+series needs about k x 45 ps of setup slack on the path it joins, or
+k x 38 ps from an SLVT cluster; a ``BUFx4`` at the start of a detour
+longer than 20 um holds the rest of the chain near its unloaded delay.
+The clusters over the two engines and the Gram unit, whose paths are the
+release's tightest, take the SLVT twins of their gates (33 clusters, 858
+cells); their flops, hold buffers and ties stay LVT. The room each unit
+has for a change is in the integration notes (section Release 2.2),
+measured on the release 2.2 layout.
+
+Clocks of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop on the ungated trunk would be clocked like the reset taps,
+about 60 ps before the latest sinks at SS in release 2.1, and a used spare
+driving a gated register through one gate would then miss hold at FF by 7
+to 15 ps, which no metal change could mend. So every spare flop hangs on
+the gated clock of the nearest unit: after global placement, a hook of
+the placement stage (``flow/spare_clocks.tcl``) finds the 16 placed scan
+flops nearest each cluster whose clocks run through a unit's own gate
+(``u_UNIT.u_gate.u_icg``), and connects the cluster's flops to the output
+of the gate that most of them share. Over the register block that gate is
+``u_regs.u_gate.u_icg``, the register write path's gate on ``axi_clk``.
+The flops are on their gate's net before the tree is built, so the tree
+builder balances them with that unit's registers and a metal change needs
+no clock edit. A used spare loads only while its gate is open, which the
+spare list in the integration notes names for each cluster.
+
+Scan
+~~~~
+
+The spare flops have their scan enable on ``scan_en`` and only their data
+input tied low, and the stitch takes them into the chains of their clock's
+domain like every other scan flop. The flush covers them, the hold repair
+pads their scan hops, and a used spare is already on a chain: a metal
+change rewires its data input alone. The ``core_clk`` chains grow by 17
+flops each to 3,272 or 3,273, chain 7 by 4 to 1,645.
+
+Kept as placed
+~~~~~~~~~~~~~~
+
+A hook after the stitch (``flow/spare_touch.tcl``) marks every spare cell
+and the clusters' tie nets don't-touch, so that repair, resizing and the
+hold ECO leave them as placed; the spare flops are freed for the tree
+builder, which stops on a don't-touch sink, and kept again after it. The
+scan nets out of the spare flops stay free, so that hold repair can pad
+them. Fill goes around the spares. The floorplan check compares every
+spare of the placed design with the final layout (``check-spares``).
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Budget
+     - Plan
+     - Limit
+   * - Spare area
+     - 223.3 um2, 1.3% of the standard-cell area
+     - Within release 2.1's 400 um2 over release 2.0 at global route,
+       with release 2.1's 93 um2
+   * - Utilization at the floorplan
+     - About 0.7 points over release 2.1's 65.2%
+     - 65% +- 2
+   * - Clock sinks
+     - 124 spare flops, 0.5% more sinks, on the units' gated trees
+     - Insertion at most 350 ps and skew at most 80 ps over every sink
+   * - SLVT share
+     - 858 cells, about 0.9 points over release 2.1's 10.4%
+     - 32%
+   * - Idle power
+     - See below
+     - 15% of full load
+
+A running scan flop's clock pin costs about 1 uW at 1.2 GHz and TT, so the
+124 spare flops and the leaf wire to the clusters would add about 0.2 mW,
+0.8 points of the idle share, on a running clock. They hang under the
+units' own gates and stop whenever those close, like the units' own
+registers, so the idle share should stay near release 2.1's 4.0%, and
+rise by at most those 0.8 points if every unit gate ran in idle;
+``check-idle-power`` measures it on the release 2.2 layout.
+
+Timing: clusters in the engines' and the Gram's dense regions take sites
+from the multipliers, so their worst paths may move by several
+picoseconds against release 2.1's +26.9 ps at SS.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change on release 2.2 may use the signal layers M2 to M7 and
+the vias V1 to V6, and rewires spare inputs and outputs from their tie
+nets and open pins. It may not change a cell, a place, the fill, M1 (the
+cells' pins and rails), the supply straps on M8 and M9, the ports or the
+outline. It is judged by sign-off's ``[frozen]`` table against the release
+2.2 layout (``build/spare/8_final.def``) with ``keep = ["base_layers",
+"ports", "pins", "outline"]`` and ``layers = ["M1", "M8", "M9"]``, together with
+every check of a release: timing at the three corners, with no new hold
+buffer possible, is the measure of whether the change fits.
+
+Targets: every item of the statement's target list at 1.2 GHz in release
+2.0's outline, as release 2.1; the LEF abstract identical to release
+2.0's; throughput that of release 1.1; the spares above, untouched by
+repair.
+
 Unit interfaces
 ---------------
 

@@ -1,6 +1,60 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with spare cells designed into its base
+layers, so that the next functional fix can be made as a metal-only
+change after the SoC's base masks are made. It is the 1.2 GHz grade of
+release 2.1 in every respect the SoC sees: ``core_clk`` at 833.3 ps and
+``axi_clk`` at 1,666.6 ps, release 2.0's LEF abstract byte for byte, and
+release 1.1's function, register map, report word and throughput (215,
+3,280 and 3,524 cycles). The layout is new, made from the same sources by
+the release 2.1 flow with a spare-cell stage (plan, section Release 2.2):
+62 clusters of 32 cells (two scan flops, 28 gates and buffers, two hold
+buffers, two ties), 1,984 cells and 223.3 um2, fixed before placement on a
+grid of about 20 x 22 um, every input tied, each flop on its unit's gated
+clock and on a scan chain, and kept as placed through repair and the hold
+ECO. No RTL, model or testbench changed. Releases 1.0, 1.1, 2.0 and 2.1
+stay as they are, and ``make signoff`` rebuilds all four byte for byte
+before it signs off the five. The release run, run 023
+(``runs/023_release_2_2.rst``), signed release 2.2 off at commit fff7091.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Abstract (release 2.0's)
+     - ``views/release_2_2/tpmi.lef``, equal to ``views/release_2_0/tpmi.lef``
+   * - Timing models, functional mode at 833.3 ps
+     - ``views/release_2_2/tpmi_ss.lib``, ``tpmi_tt.lib``, ``tpmi_ff.lib``
+   * - Spare list
+     - ``views/release_2_2/spares.txt``
+   * - Layout, netlist, parasitics and constraints
+     - ``make spare-views`` writes them to ``build/spare/views``
+
+The integration notes, section Release 2.2, list the spares, the setup
+room of each unit and the steps of a metal-only change. Corners, modes and
+limits are those of release 2.1: SS, TT and FF in the functional mode at
+833.3 ps and in shift at 5 ns.
+
+Known limitations of release 2.2, beside those of release 2.1:
+
+* **Less setup margin.** Setup at SS is +17.9 ps, against +26.9 ps in
+  release 2.1: the clusters over the engines and the Gram take sites
+  among the multipliers. Paths on the multipliers can take no gate from a
+  spare.
+* **Longer scan chains.** The 124 spare flops join the chains: 3,272 or
+  3,273 flops on chains 0 to 6 and 1,645 on chain 7, so the SoC's test
+  patterns change.
+* **A metal change is judged, not yet made.** No metal-only change has
+  been made on the layout; the steps and the frozen-layer check in the
+  integration notes are the plan for the first one.
+* **Thin hold, typical-only macro views and sampled DRC.** As in release
+  2.1 (+1.1 ps at FF after the 10 ps hold uncertainty).
+
 Release 2.1
 -----------
 

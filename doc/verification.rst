@@ -211,6 +211,25 @@ The equivalence checker proves the placed netlist of release 2.1 equal to
 the release 1.1 RTL (``make fast-equiv``, in CI) and the routed netlist
 too (run 020). No RTL changed, so no new mutants were needed.
 
+Release 2.2
+-----------
+
+Release 2.2 is built from the same copy of the sources at the same clock
+as release 2.1, with spare cells added in layout, so the model, unit and
+bench results of release 1.1 stand for it and no new mutants were needed.
+Sign-off's checks on ``signoff/tpmi_spare.toml`` in run 022 gave 99.18% of
+lines and 98.60% of branches, caught 27 of the 30 mutants over all modules
+and 20 of 20 in control logic, and passed every bench run on the
+synthesized and the routed netlists at the grade's period from three
+random starts and from all ones. Sign-off's equiv proved the routed
+netlist, spares in, equal to the synthesized one register by register
+(24,500 registers; the 124 spare flops drive no compared point with
+``scan_en`` held at 0). The equivalence checker proves the placed netlist
+of release 2.2 equal to the release 1.1 RTL (``make spare-equiv``, in CI)
+and the routed netlist too (run 022). The scan flush shifts through the
+spare flops on their chains, and the four-state reset check passes with
+them, since they feed only the chains.
+
 Known weaknesses
 ----------------
 
