@@ -16,6 +16,7 @@ SCHED_FILES = ["tpmi_pkg.sv", "tpmi_clkgate.sv", "tpmi_sched.sv"]
 SCORE_GATES = {f"g_bank[{b}].u_rf.u_macro": "u_gate.u_icg" for b in range(2)}
 CHBUF_GATES = {f"g_sram[{r}].u_sram.u_macro": "u_gate.u_icg" for r in range(4)}
 LANE_PROBES = ["schur_subtract", "schur_low", "schur_product"]
+ENGINE_PROBES = [f"u_eng?1?.u_eng.{port}" for port in ("in_valid", "in_rank_m1")]
 
 
 def run(name, source, files, top, harness, expect, engine="abc pdr", budget=120, **options):
@@ -74,11 +75,14 @@ def sched_run(number, line, condition, expect="pass"):
 PROOFS = [
     # tpmi_eng_schur line 43, in four steps
     run("eng_dispatch", "rtl", PROJ_FILES + ENG_FILES, "tpmi_dispatch", "eng_dispatch.sv", "pass",
-        extra=["dispatch.sv"], copies=1, budget=600),
+        wiring="dispatch.sv", probes=ENGINE_PROBES, copies=1, budget=600),
     run("eng_dispatch_bad", "rtl", PROJ_FILES + ENG_FILES, "tpmi_dispatch", "eng_dispatch.sv", "fail",
-        extra=["dispatch.sv"], copies=1, budget=900,
+        wiring="dispatch.sv", probes=ENGINE_PROBES, copies=1, budget=900,
         gate=[("tpmi_proj.sv", "      cand_valid[k] = out_valid & cand_ready[k] & !lower_ready;\n",
                "      cand_valid[k] = out_valid & cand_ready[k];\n")]),
+    run("eng_dispatch_drift", "rtl", PROJ_FILES + ENG_FILES, "tpmi_dispatch", "eng_dispatch.sv", "fail",
+        wiring="dispatch.sv", probes=ENGINE_PROBES, copies=1, budget=900,
+        gate=[("tpmi.sv", "      .in_valid(cand_valid[i]),\n", "      .in_valid(cand_valid[0]),\n")]),
     run("proj_zero_entry", "rtl", PROJ_FILES, "tpmi_proj", "proj_zero.sv", "pass", copies=1, budget=300),
     run("proj_zero_entry_cover", "rtl", PROJ_FILES, "tpmi_proj", "proj_zero.sv", "pass", copies=1,
         mode="cover", depth=50, engine="smtbmc yices", budget=900),
@@ -141,7 +145,7 @@ SCHED_RUNS = ["sched_017_bad", "est_capture", "est_capture_bad"]
 
 SURVIVORS = [
     dict(label="1.0 tpmi_eng_schur:43, bit 30 of the complement stuck at 1 in engine 1 lane 1",
-         runs=["eng_dispatch", "eng_dispatch_bad", "proj_zero_entry", "proj_zero_entry_cover", "eng_lane_zero",
+         runs=["eng_dispatch", "eng_dispatch_bad", "eng_dispatch_drift", "proj_zero_entry", "proj_zero_entry_cover", "eng_lane_zero",
                "eng_lane_zero_bad", "schur_lane", "schur_lane_bad"]),
     dict(label="1.0 tpmi_est_average:227, lane-7 compare of wr_addr inverted",
          runs=["average_address", "average_address_bad", "chbuf_address", "chbuf_address_bad"]),

@@ -13,6 +13,7 @@ import threading
 import time
 
 import miter
+import wiring
 from proofs import PROOFS, SURVIVORS
 
 NAME = "mutant-proofs"
@@ -66,8 +67,22 @@ def make_copy(proof, sources, folder, mutations):
             raise ProofError(f"{origin} is missing")
         shutil.copy2(origin, folder)
         paths.append(os.path.join(folder, os.path.basename(origin)))
+
+    # Keep the design's top beside the units when the harness takes its
+    # wiring, so that a mutation can reach it too
+    if proof.get("wiring"):
+        shutil.copy2(os.path.join(sources[proof["source"]], "tpmi.sv"), folder)
     for name, old, new in mutations:
         apply_mutation(os.path.join(folder, name), old, new)
+    if proof.get("wiring"):
+        with open(os.path.join(folder, "tpmi.sv"), encoding="utf-8") as stream:
+            design = stream.read()
+        with open(os.path.join(HERE, "harness", proof["wiring"]), encoding="utf-8") as stream:
+            template = stream.read()
+        path = os.path.join(folder, proof["wiring"])
+        with open(path, "w", encoding="utf-8") as stream:
+            stream.write(wiring.wiring(design, template))
+        paths.append(path)
     return paths
 
 
@@ -364,7 +379,7 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (ProofError, OSError) as error:
+    except (ProofError, wiring.WiringError, OSError) as error:
         print(f"{NAME}: error: {error}", flush=True)
         print(f"{NAME}: FAIL", flush=True)
         sys.exit(1)

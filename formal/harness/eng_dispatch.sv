@@ -12,14 +12,17 @@ module miter (
 );
 
   logic       g_ready;
-  logic [1:0] cand_valid;
-  logic [1:0] cand_rank_m1;
   logic [1:0] res_valid;
+  logic       offered;
+  logic [1:0] offered_rank_m1;
 
+  // Engine 1's own inputs are probed, so that the check follows the wiring
+  // that the harness takes from tpmi.sv.
   formal_unit unit (
     .clk(clk), .rst(rst), .scan_en(scan_en),
     .g_valid(g_valid), .g_ready(g_ready), .g_diag(g_diag), .g_off_re(g_off_re), .g_off_im(g_off_im),
-    .g_ctx(g_ctx), .cand_valid(cand_valid), .cand_rank_m1(cand_rank_m1), .res_valid(res_valid)
+    .g_ctx(g_ctx), .res_valid(res_valid),
+    .\u_eng[1].u_eng.in_valid (offered), .\u_eng[1].u_eng.in_rank_m1 (offered_rank_m1)
   );
 
   // hold the power-up reset for two cycles, then check
@@ -32,7 +35,7 @@ module miter (
   // check that engine 1 is never offered a rank-4 candidate
   always @* begin
     if (cycle != 2'd2) assume (rst);
-    else assert (!(cand_valid[1] && cand_rank_m1 == 2'd3));
+    else assert (!(offered && offered_rank_m1 == 2'd3));
   end
 
 endmodule
