@@ -55,6 +55,11 @@ Known limitations of release 2.2, beside those of release 2.1:
 * **Thin hold, typical-only macro views and sampled DRC.** As in release
   2.1 (+1.1 ps at FF after the 10 ps hold uncertainty).
 
+To rebuild and sign off all five releases from a clean checkout, run
+``make signoff``; to build release 2.2 alone, ``make spare-gds
+spare-views spare-grade-design``, and ``make spare-own-checks`` for its
+own checks.
+
 Release 2.1
 -----------
 

@@ -172,6 +172,14 @@ scorer loads a bank's limit and gives its done only between the read of
 the last group of the bank's user and that done (W). W is argued from the
 path through the channel buffer, Gram unit, projection and engines, and
 is not proved, so these six survivors stay open as proved only under W.
+An inductive proof of W over the scheduler, channel buffer, Gram unit,
+projection, engines and scorer together was started and not finished, and
+a bounded run cannot stand in, because a bank's window spans 3,280 cycles.
+
+The proof that engine 1 is never offered a rank-4 candidate takes the
+wiring of the projection and the engines from ``tpmi.sv`` for each run and
+checks engine 1's own inputs, so a change of that wiring cannot pass
+unseen. Its seeded drift, engine 1 wired to engine 0's offer, fails.
 No testbench can reach them, since the bench sees only the ports.
 
 A tie between candidates 27 and 28 cannot be built from a channel, since
