@@ -151,9 +151,20 @@ $(BUILD)/7_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl flow/extract.tcl flow/corn
 # Fill, final checks, the layout for sign-off and its parasitics
 finish: $(BUILD)/8_final.odb
 
+ifdef METAL_ECO_START
+# A metal-only change starts from another release's final layout and keeps
+# its scan chains and spare list
+$(BUILD)/8_final.odb: $(METAL_ECO_START)/8_final.odb $(METAL_ECO_SCRIPT) flow/extract.tcl flow/common.tcl $(RELEASE_SETTINGS)
+	@mkdir -p $(@D)
+	BUILD_DIR=$(BUILD) START_DIR=$(METAL_ECO_START) $(PNR_CMD) $(METAL_ECO_SCRIPT) 2>&1 | tee $(BUILD)/8_final.log
+	EXTRACT_DEF=$(BUILD)/8_final.def EXTRACT_SPEF=$(BUILD)/8_final.spef $(EXTRACT) 2>&1 | tee $(BUILD)/8_final_extract.log
+	cp $(METAL_ECO_START)/scan_chains.txt $(BUILD)/scan_chains.txt
+	{ cat $(METAL_ECO_START)/spares.txt; echo "# Spares that this release uses, each with the net it drives"; cat $(BUILD)/spares_used.txt; } > $(BUILD)/spares.txt
+else
 $(BUILD)/8_final.odb: $(BUILD)/7_eco.odb flow/finish.tcl flow/extract.tcl flow/common.tcl $(FUNC_SDC)
 	BUILD_DIR=$(BUILD) $(PNR_CMD) flow/finish.tcl 2>&1 | tee $(BUILD)/8_final.log
 	EXTRACT_DEF=$(BUILD)/8_final.def EXTRACT_SPEF=$(BUILD)/8_final.spef $(EXTRACT) 2>&1 | tee $(BUILD)/8_final_extract.log
+endif
 
 # GDS of the final layout, merged with the cells' own layouts. The SRAM and
 # register file views have no layout and stay black boxes.
@@ -617,3 +628,75 @@ unit-arrivals:
 
 # Proofs of the mutant survivors
 include formal/formal.mk
+
+# Release 2.3: a single-layer limit in CTRL, as a metal-only change on the
+# release 2.2 layout. Its patches apply after release 1.1's, to a copy of
+# the release 1.1 copy.
+SINGLE_LAYER ?= build/single_layer
+SINGLE_LAYER_SRC = $(SINGLE_LAYER)/src
+SINGLE_LAYER_PATCHES = $(wildcard eco/single_layer_*.patch)
+SINGLE_LAYER_RTL = $(addprefix $(SINGLE_LAYER_SRC)/,$(RTL_FILES))
+
+single-layer-src: $(SINGLE_LAYER_SRC)/applied
+
+$(SINGLE_LAYER_SRC)/applied: $(SINGLE_LAYER_PATCHES) $(MAX_RANK_SRC)/applied
+	rm -rf $(SINGLE_LAYER)/src.new
+	mkdir -p $(SINGLE_LAYER)/src.new $(SINGLE_LAYER_SRC)
+	rsync -r --exclude applied $(MAX_RANK_SRC)/ $(SINGLE_LAYER)/src.new/
+	for patch in $(SINGLE_LAYER_PATCHES); do \
+	  echo "single-layer: applying $$patch"; \
+	  patch -d $(SINGLE_LAYER)/src.new -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	rsync -rc --delete --exclude applied $(SINGLE_LAYER)/src.new/ $(SINGLE_LAYER_SRC)/
+	rm -rf $(SINGLE_LAYER)/src.new
+	python3 -c "$$DESIGN_PATHS" $(SINGLE_LAYER_SRC)/design.json $(SINGLE_LAYER_SRC)/ $(SINGLE_LAYER)/rtl_design.json.new
+	python3 -c "$$GRADE_CLOCKS" $(SINGLE_LAYER)/rtl_design.json.new 833.3 $(SINGLE_LAYER)/design.json.new
+	rm $(SINGLE_LAYER)/rtl_design.json.new
+	cmp -s $(SINGLE_LAYER)/design.json.new $(SINGLE_LAYER)/design.json && rm $(SINGLE_LAYER)/design.json.new || mv $(SINGLE_LAYER)/design.json.new $(SINGLE_LAYER)/design.json
+	touch $@
+
+.PHONY: single-layer-src
+
+# Model, unit and bench tests of release 2.3, in its copy of the sources
+SINGLE_LAYER_UNITS = est sched top
+single-layer-test: $(SINGLE_LAYER_SRC)/applied
+	@passed=0; failed=0; \
+	echo "single-layer-test: model"; \
+	if python3 -m pytest -q -p no:cacheprovider $(SINGLE_LAYER_SRC)/model/tests; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	for unit in $(SINGLE_LAYER_UNITS); do \
+	  echo "single-layer-test: unit $$unit"; \
+	  if BUILD_DIR=$(CURDIR)/$(SINGLE_LAYER)/unit/$$unit bash $(SINGLE_LAYER_SRC)/tests/unit/$$unit/run.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "single-layer-test: bench"; \
+	if BUILD_DIR=$(CURDIR)/$(SINGLE_LAYER)/bench bash $(SINGLE_LAYER_SRC)/tests/run_bench.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "single-layer-test: bench from random starts"; \
+	if BUILD_DIR=$(CURDIR)/$(SINGLE_LAYER)/random-start SIM_CMD="$(SIM_CMD)" SIM_RANDOM_START="$(SIM_RANDOM_START)" \
+	  bash $(SINGLE_LAYER_SRC)/tests/run_random_start.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	echo "single-layer-test: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: single-layer-test
+
+# Layout of release 2.3: the metal-only change on the release 2.2 layout,
+# as single-layer-TARGET in its own build folder. The release 2.2 layout is
+# brought up to date first, under its own settings.
+SINGLE_LAYER_CHECK_DIR ?= build/checks/single_layer
+SINGLE_LAYER_VARS = BUILD=$(SINGLE_LAYER) RELEASE_SETTINGS=flow/single_layer.mk RTL_FILES="$(SINGLE_LAYER_RTL)" \
+  CHECK_DIR=$(SINGLE_LAYER_CHECK_DIR) CHECK_BENCH=$(SINGLE_LAYER_SRC)/tb/tpmi_tb.sv VIEWS_DIR=views/release_2_3 \
+  LAYOUT_PICTURE=runs/tpmi_single_layer_layout.png OWN_CHECKS="$(OWN_CHECKS) check-spares"
+
+single-layer-synth: $(SINGLE_LAYER_SRC)/applied
+	@$(MAKE) --no-print-directory $(SINGLE_LAYER_VARS) synth
+
+single-layer-%: $(SINGLE_LAYER_SRC)/applied
+	@$(MAKE) --no-print-directory $(SPARE_VARS) finish
+	@$(MAKE) --no-print-directory $(SINGLE_LAYER_VARS) $*
+
+.PHONY: single-layer-synth
+
+# Mutants of the release 2.3 RTL lines against the single-layer runs
+single-layer-mutants: $(SINGLE_LAYER_SRC)/applied
+	python3 scripts/max_rank_mutants.py --src $(SINGLE_LAYER_SRC) --patch eco/single_layer_rtl.patch \
+	  --runs layer_choice layer_writes layer_resets axi workload --work $(SINGLE_LAYER)/mutants --jobs 4
+
+.PHONY: single-layer-mutants

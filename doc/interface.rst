@@ -5,11 +5,14 @@ This page tells you what Faience-TPMI shows at its ports and registers, and
 what happens where two requests meet on one address or resource. The data
 path and its arithmetic are in the plan (plan.rst).
 
-This page describes release 1.1. What release 1.1 added to release 1.0 is
+This page describes release 2.3. What release 1.1 added to release 1.0 is
 marked *(release 1.1)*: the ``max_rank`` field of ``MODE(u)`` and the rank
 limit that it sets. In release 1.0 those bits read 0 and every rank of the
-user's subset may be reported; everything else is the same in both
-releases. All times are counted in
+user's subset may be reported. What release 2.3 added is marked
+*(release 2.3)*: the ``single_layer`` bit of ``CTRL``, which limits every
+occasion to rank 1. In releases 1.1 to 2.2 that bit reads 0 and writes to it
+are ignored. Releases 2.0, 2.1 and 2.2 have release 1.1's ports and
+registers, and everything else is the same in all releases. All times are counted in
 edges of the named clock, and edge E of a reset is the edge that first samples
 the reset pin low, edge R the edge that first samples it high again.
 
@@ -135,8 +138,8 @@ An occasion is the four runs of one user, in receive-port order 0, 1, 2, 3.
 
 * A port-0 sop discards the user's open occasion, if there is one,
   whether the user is enabled or not. If the user is enabled, the sop then
-  opens a new occasion: the user's parameters and ``CTRL.carrier`` are
-  captured at that sop, and the occasion keeps them until its report,
+  opens a new occasion: the user's parameters and ``CTRL.carrier`` (and
+  *(release 2.3)* ``CTRL.single_layer``) are captured at that sop, and the occasion keeps them until its report,
   whatever is written to the registers meanwhile.
 * A sop for receive port k (1 to 3) continues the user's occasion only if it
   is open and its run for port k-1 has ended correctly. Any other sop for
@@ -198,7 +201,8 @@ Report word
    * - [8:7]
      - rank_m1
      - Selected rank minus 1; *(release 1.1)* at most the occasion's
-       ``max_rank`` minus 1 when ``max_rank`` is not 0
+       ``max_rank`` minus 1 when ``max_rank`` is not 0; *(release 2.3)* 0
+       when the occasion captured ``single_layer`` at 1
    * - [13:9]
      - tpmi
      - Selected TPMI within its rank
@@ -243,7 +247,7 @@ bits read 0. ``CLEAR`` acts when byte 0 is strobed and bit 0 is 1.
    * - 0x004
      - ``CTRL``
      - RW
-     - [2:0] carrier, reset 0
+     - [2:0] carrier, reset 0; [4] single_layer *(release 2.3)*, reset 0
    * - 0x008
      - ``USER_EN``
      - RW
@@ -306,6 +310,28 @@ limit, that is candidate indices below 28, 50 and 57 for limits 1, 2 and 3
 fields; its score is the chosen candidate's sum. Bits [3:2] and [31:6] of
 ``MODE(u)`` read 0.
 
+*(Release 2.3)* ``CTRL.single_layer`` limits every user to rank 1 at once,
+for a carrier whose receiver has dropped to one layer per user. Like
+``carrier``, it is written only when ``s_axi_wstrb[0]`` is 1, and a write
+with ``s_axi_wstrb[0]`` at 0 leaves it. ``CTRL`` reads
+``{27'd0, single_layer, 1'b0, carrier}``. An occasion captures a rank limit
+at its port-0 sop: 1 if ``single_layer`` is 1 at that capture, and the
+user's ``MODE(u).max_rank`` otherwise. The captured limit then acts exactly
+as a ``max_rank`` of the same value: every candidate is still scored, and
+the report gives the largest sum among candidates of rank 1 (indices below
+28), the lowest index on ties. With ``single_layer`` at 0 every report is
+that of release 1.1. The occasion keeps its limit until its report, so a
+write applies from the next port-0 sop, and an occasion in flight keeps the
+limit that it captured.
+
+A write lands in its register at the ``axi_clk`` edge at which
+``s_axi_bvalid`` rises, one ``axi_clk`` edge after the later of its address
+and data handshakes. A port-0 sop sampled at ``core_clk`` edge S is captured
+two edges later, at edge S+2, with the register values held just before that
+edge. A ``CTRL`` write that lands at ``core_clk`` edge S+1 or earlier
+therefore applies to the occasion that the sop opens, and one that lands at
+edge S+2 or later does not. The same holds for a write of ``MODE(u)``.
+
 The user registers of user u (0 to 15) reset to 0. Software keeps each
 user's fields in their legal ranges: q from 1 to N_ZC - 1, N_ZC from 11 to
 2047, n_cs below 4 on comb 2 and below 6 on comb 4, REs per group from 8 to
@@ -341,7 +367,21 @@ Where requests meet
    * - *(Release 1.1)* AXI write of ``MODE(u)`` at the edge of the user's
        port-0 sop
      - As for any parameter: the sop captures the value from before the
-       write.
+       write. The capture is at ``core_clk`` edge S+2 for a sop sampled at
+       edge S, as given under ``CTRL.single_layer``.
+   * - *(Release 2.3)* AXI write of ``CTRL.single_layer`` during an
+       occasion
+     - The occasion keeps the limit captured at its port-0 sop, and its
+       report is within that limit. ``CTRL`` reads the new value at once;
+       the new value applies from the next port-0 sop of each user.
+   * - *(Release 2.3)* ``CTRL`` write and a port-0 sop at the same
+       ``core_clk`` edge
+     - The write lands at an ``axi_clk`` edge, which is also a ``core_clk``
+       edge. If it lands at the edge S that samples the sop, or at edge S+1,
+       the occasion captures the new ``single_layer`` at edge S+2. If it
+       lands at edge S+2, the edge of the capture itself, the occasion
+       captures the value from before the write, and the new value applies
+       from the next port-0 sop.
    * - AXI write of ``USER_EN`` during an occasion
      - No effect on the open occasion; the enable is looked at only at
        port-0 sops.
@@ -389,7 +429,9 @@ edge E+4, and after power-up it can hold any value before then.
 * A report word accepted from edge E+1 on that has not left by edge E+3 is
   lost. The first report word can be accepted at edge R+4.
 * Every core register returns to its reset value: occasions, queue, scoring,
-  counters and status. The channel buffer and score memories are not
+  counters and status. *(Release 2.3)* ``CTRL.single_layer`` is an AXI
+  register and keeps its value, so occasions opened after the reset capture
+  it as before. The channel buffer and score memories are not
   cleared; status bits decide whether their contents are used.
 * The AXI port stays in service. Core counters and ``STATUS`` read 0 while
   the core is in reset.
@@ -400,11 +442,13 @@ edge E+4, and after power-up it can hold any value before then.
   edge E+3 and up to edge R+3. The first address or data handshake can
   happen at edge R+4. A transfer that was accepted before edge E+3 and not
   answered is lost.
-* Every register returns to its reset value, so every user is disabled
-  and *(release 1.1)* every ``max_rank`` is 0.
+* Every register returns to its reset value, so every user is disabled,
+  *(release 1.1)* every ``max_rank`` is 0 and *(release 2.3)*
+  ``CTRL.single_layer`` is 0.
 * Work already started in the core finishes with the parameters and carrier
   captured at its occasion's port-0 sop, *(release 1.1)* the rank limit
-  among them. No new occasion opens while every
+  among them; *(release 2.3)* an occasion that captured a limit of 1 from
+  ``single_layer`` keeps it. No new occasion opens while every
   user is disabled. The carrier filter uses the present ``CTRL.carrier``,
   which is now 0, so an open occasion of another carrier gets no more runs
   and is discarded at its user's next port-0 sop.

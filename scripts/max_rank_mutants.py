@@ -520,8 +520,8 @@ def main():
             raise MutantError(f"runs not in design.json: {', '.join(unknown)}")
     else:
         runs = [name for name in known if name.startswith("rank_") or name in DEFAULT_EXTRA_RUNS]
-    if not any(name.startswith("rank_") for name in runs):
-        raise MutantError("no rank_ run in the run list")
+        if not any(name.startswith("rank_") for name in runs):
+            raise MutantError("no rank_ run in the run list")
     say(f"{NAME}: runs {' '.join(runs)}")
 
     # list the mutants
