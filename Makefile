@@ -77,14 +77,15 @@ OPENROAD ?= openroad
 
 # Floorplan and scan targets on the placed design, and the spare clusters
 # of a release that has them
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(BUILD)/4_place.def \
+PLACED_DEF ?= $(BUILD)/4_place.def
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(PLACED_DEF) \
   $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) \
   --utilization $(CORE_UTILIZATION) $(if $(DIE_AREA_MAX),--die-area-max $(DIE_AREA_MAX)) \
   --pin-halo $(MACRO_HALO_PIN_SIDE) --halo $(MACRO_HALO) \
   --signal-layers $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) \
   --clock-layers $(MIN_CLK_ROUTING_LAYER)-$(MAX_CLK_ROUTING_LAYER) \
   $(if $(OUTLINE_LEF),--outline-lef $(OUTLINE_LEF)) $(if $(MACRO_PLACES),--macro-places "$(MACRO_PLACES)") \
-  $(if $(SPARE_CLUSTERS),--spares --spare-clusters $(SPARE_CLUSTERS) --spare-reach $(SPARE_REACH))
+  $(if $(SPARE_CLUSTERS),--spares --spare-clusters $(SPARE_CLUSTERS) --spare-reach $(SPARE_REACH) --spare-slvt-units "$(SPARE_SLVT_UNITS)")
 check-floorplan: $(BUILD)/4_place.odb
 	$(FLOORPLAN_CHECK)
 
@@ -94,6 +95,18 @@ check-spares:
 	@if [ -z "$(SPARE_CLUSTERS)" ]; then echo "check-spares: FAIL the release's settings name no spare clusters"; exit 1; fi
 	@status=0; $(FLOORPLAN_CHECK) --spare-final $(CHECK_DEF) || status=1; \
 	if [ $$status = 0 ]; then echo "check-spares: PASS"; else echo "check-spares: FAIL"; fi; exit $$status
+
+# A metal-only change against the layout it starts from: the supply nets'
+# special wiring shape for shape, and the GDS on every layer that the change
+# may not use
+check-supply:
+	@status=0; python3 scripts/supply_compare.py --old $(METAL_ECO_START)/8_final.def --new $(CHECK_DEF) || status=1; \
+	if [ $$status = 0 ]; then echo "check-supply: PASS"; else echo "check-supply: FAIL"; fi; exit $$status
+
+check-held-layers:
+	@status=0; $(PYTHON_EXE) scripts/gds_xor.py --old $(METAL_ECO_START)/8_final.gds --new $(BUILD)/8_final.gds \
+	  --held $(METAL_ECO_HELD) || status=1; \
+	if [ $$status = 0 ]; then echo "check-held-layers: PASS"; else echo "check-held-layers: FAIL"; fi; exit $$status
 
 # Model tests, unit tests and the bench script
 test:
@@ -683,7 +696,7 @@ single-layer-test: $(SINGLE_LAYER_SRC)/applied
 SINGLE_LAYER_CHECK_DIR ?= build/checks/single_layer
 SINGLE_LAYER_VARS = BUILD=$(SINGLE_LAYER) RELEASE_SETTINGS=flow/single_layer.mk RTL_FILES="$(SINGLE_LAYER_RTL)" \
   CHECK_DIR=$(SINGLE_LAYER_CHECK_DIR) CHECK_BENCH=$(SINGLE_LAYER_SRC)/tb/tpmi_tb.sv VIEWS_DIR=views/release_2_3 \
-  LAYOUT_PICTURE=runs/tpmi_single_layer_layout.png OWN_CHECKS="$(OWN_CHECKS) check-spares"
+  LAYOUT_PICTURE=runs/tpmi_single_layer_layout.png OWN_CHECKS="$(OWN_CHECKS) check-spares check-supply check-held-layers"
 
 single-layer-synth: $(SINGLE_LAYER_SRC)/applied
 	@$(MAKE) --no-print-directory $(SINGLE_LAYER_VARS) synth

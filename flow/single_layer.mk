@@ -13,5 +13,10 @@ METAL_ECO_BOTTOM_LAYER = M1
 METAL_ECO_TOP_LAYER = M7
 export METAL_ECO_BOTTOM_LAYER METAL_ECO_TOP_LAYER
 
+# The spares as placed in release 2.2, for the spare check, and the GDS
+# layers that the change must leave as they are
+PLACED_DEF = build/spare/4_place.def
+METAL_ECO_HELD = release-2.3
+
 # The layout picture marks the spares in use
 PICTURE_ARGS = --mark '^(spare_c[0-9]+)_' --mark-label 'spare clusters'

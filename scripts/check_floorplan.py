@@ -46,6 +46,8 @@ SPARE_CELLS = {
     "tiehi": "TIEHIx1",
 }
 SPARE_VTS = ("_ASAP7_75t_L", "_ASAP7_75t_SL")
+# flops, tie cells and hold buffers stay LVT in every cluster
+SPARE_LVT_ROLES = {"dff", "tielo", "tiehi", "hb"}
 SPARE_NAME = re.compile(r"^spare_c(\d{2,})_([a-z]+\d*)$")
 CLUSTER_SPAN = 8.0
 ROW_SAMPLE = 0.5
@@ -1020,6 +1022,50 @@ def check_spare_clocks(report, design, masters, clusters):
                  f"nearest units from {len(gated)} scan flops under {len({gate for x, y, gate in gated})} unit gates")
 
 
+def full_unit(gate):
+    """Whole hierarchy of a unit gate's unit, as SPARE_SLVT_UNITS names it"""
+    return re.sub(r"\.u_gate\.u_icg$", "", plain(gate))
+
+
+def check_spare_vts(report, design, masters, clusters, slvt_units):
+    """Gates of each cluster at the VT of the unit whose gate clocks its flops"""
+    nets = design["nets"]
+    components = design["components"]
+    faults = []
+    units = {full_unit(name) for name, component in components.items()
+             if component["master"].startswith("ICG") and UNIT_GATE.match(plain(name))}
+    for unit in sorted(slvt_units - units):
+        faults.append(f"SLVT unit {unit} has no unit gate in the design")
+    tally = {"SLVT": 0, "LVT": 0}
+    for number, kinds in clusters.items():
+        owners = set()
+        for kind, name in kinds.items():
+            if spare_role(kind) == "dff":
+                kind_of_root, root, _ = clock_root(net_of(name, "CLK", nets), design, masters, through_gates=False)
+                if kind_of_root == "unit gate":
+                    owners.add(full_unit(root))
+        if len(owners) != 1:
+            where = f"the gates of {' and '.join(sorted(owners))}" if owners else "no unit gate"
+            faults.append(f"cluster {number} has its flops on {where}, so the VT of its gates is unknown")
+            continue
+        unit = owners.pop()
+        wanted = "SLVT" if unit in slvt_units else "LVT"
+        tally[wanted] += 1
+        for kind, name in sorted(kinds.items()):
+            master = components[name]["master"]
+            vt = "SLVT" if master.endswith(SPARE_VTS[1]) else "LVT" if master.endswith(SPARE_VTS[0]) else "other"
+            if spare_role(kind) in SPARE_LVT_ROLES:
+                if vt != "LVT":
+                    faults.append(f"{name} is {master}, not LVT as every spare flop, tie cell and hold buffer")
+            elif vt != wanted:
+                faults.append(f"{name} is {master}, not {wanted} as the gates of cluster {number} over {unit}")
+    if not clusters:
+        faults.append("no spare clusters to hold to a VT")
+    names = " ".join(sorted(slvt_units)) or "none"
+    report.check("spare VTs", faults, f"{tally['SLVT']} clusters with SLVT gates over {names}, {tally['LVT']} with LVT "
+                 f"gates elsewhere; flops, tie cells and hold buffers LVT")
+
+
 def spot(place, orient, dbu):
     return f"{place[0] / dbu:g} {place[1] / dbu:g} {orient}" if place else "no place"
 
@@ -1073,9 +1119,12 @@ def main():
     parser.add_argument("--spare-clusters", type=int, help="number of spare clusters expected")
     parser.add_argument("--spare-reach", type=float, help="largest distance (um) from a row point to the nearest cluster centre")
     parser.add_argument("--spare-final", help="final DEF whose spares must match those of the placed DEF")
+    parser.add_argument("--spare-slvt-units", default="",
+                        help="units, separated by spaces, whose clusters take SLVT gates; LVT elsewhere")
     args = parser.parse_args()
-    if not args.spares and (args.spare_clusters is not None or args.spare_reach is not None or args.spare_final):
-        parser.error("--spare-clusters, --spare-reach and --spare-final need --spares")
+    if not args.spares and (args.spare_clusters is not None or args.spare_reach is not None or args.spare_final
+                            or args.spare_slvt_units):
+        parser.error("--spare-clusters, --spare-reach, --spare-final and --spare-slvt-units need --spares")
 
     print(f"floorplan check: reading {args.def_file}")
     masters = read_lefs(args.lef)
@@ -1106,6 +1155,7 @@ def main():
         check_spare_places(report, design, masters, args, core, clusters)
         check_spare_ties(report, design, masters, clusters)
         check_spare_clocks(report, design, masters, clusters)
+        check_spare_vts(report, design, masters, clusters, set(args.spare_slvt_units.split()))
         if args.spare_final:
             try:
                 check_spare_final(report, design, args)

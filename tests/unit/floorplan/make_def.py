@@ -113,6 +113,10 @@ def spare_units(variant):
             for kind, master, width in kinds:
                 name = f"spare_c{number}_{kind}"
                 vt = "SL" if slvt and master in INPUTS and not master.startswith("HB") else "L"
+                if variant == "spare_lvt" and name == "spare_c02_nand1":
+                    vt = "L"
+                if variant == "spare_slvt" and name in ("spare_c04_xor0", "spare_c03_tiehi", "spare_c02_dff0"):
+                    vt = "SL"
                 if variant == "spare_stray" and name == "spare_c03_hb1":
                     master = "HB1xp67"
                 status = "FIXED" if final else "FIRM"

@@ -113,10 +113,11 @@ fi
 
 # Spare clusters: the SLVT twins need their own LEF
 spare_lefs=("${lefs[@]}" --lef "$lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef")
-for variant in spare spare_final spare_moved spare_open spare_trunk spare_stray; do
+for variant in spare spare_final spare_moved spare_open spare_trunk spare_stray spare_lvt spare_slvt; do
   python3 "$here/make_def.py" "$variant" > "$work/$variant.def"
 done
-spares=(--spares --spare-clusters 6 --spare-reach 75)
+slvt_units="u_eng[0].u_eng u_gram"
+spares=(--spares --spare-clusters 6 --spare-reach 75 --spare-slvt-units "$slvt_units")
 
 # Run the check with the spare options on a DEF that must pass with the
 # summary given
@@ -164,30 +165,30 @@ fails_on() {
 
 # Pass the placed spare floorplan against its final layout, and the final
 # layout, whose spare clocks run through the clock tree, on its own
-passes "spare floorplan" spare "13 passed, 0 failed" \
+passes "spare floorplan" spare "14 passed, 0 failed" \
   "$work/spare.def" "${spare_lefs[@]}" "${spares[@]}" --spare-final "$work/spare_final.def"
-passes "spare final layout" spare_final "12 passed, 0 failed" \
+passes "spare final layout" spare_final "13 passed, 0 failed" \
   "$work/spare_final.def" "${spare_lefs[@]}" "${spares[@]}"
 
 # Fail a spare moved between the placed and the final layout
-fails_on "spare moved in the final layout" spare_moved "12 passed, 1 failed" \
+fails_on "spare moved in the final layout" spare_moved "13 passed, 1 failed" \
   "spare_c01_nand2 moved from 85.644 16.2 N to 85.698 16.2 N" \
   "$work/spare.def" "${spare_lefs[@]}" "${spares[@]}" --spare-final "$work/spare_moved.def"
 
 # Fail a spare gate with an open input
-fails_on "spare gate with an open input" spare_open "12 passed, 1 failed" \
+fails_on "spare gate with an open input" spare_open "13 passed, 1 failed" \
   "spare_c02_aoi0 B2 is open" \
   "$work/spare_open.def" "${spare_lefs[@]}" "${spares[@]}" --spare-final "$work/spare_final.def"
 
 # Fail a spare flop clocked from the ungated trunk
-fails_on "spare flop on the clock trunk" spare_trunk "12 passed, 1 failed" \
+fails_on "spare flop on the clock trunk" spare_trunk "13 passed, 1 failed" \
   "spare_c04_dff1 is clocked from the ungated trunk core_clk, not a unit gate; the nearest unit is u_sched (u_sched.u_gate.u_icg)" \
   "$work/spare_trunk.def" "${spare_lefs[@]}" "${spares[@]}" --spare-final "$work/spare_final.def"
 
 # Fail a wrong hold buffer, a tie cell loose in an SRAM, flops on a
-# synthesis clock gate and on a far unit, a cluster short of the count and
+# synthesis clock gate and on two units, a cluster short of the count and
 # rows beyond a tight reach
-fails_on "stray spares" spare_stray "8 passed, 4 failed" \
+fails_on "stray spares" spare_stray "8 passed, 5 failed" \
   "spare_c03_hb1 is a HB1xp67_ASAP7_75t_L, not a HB4xp67 of LVT or SLVT
 6 spare clusters, not 7
 spare_c05_tiehi is PLACED, not FIRM or FIXED
@@ -196,15 +197,38 @@ spare_c05_tiehi overlaps u_chbuf.g_sram.\[0.\].u_macro
 cluster 05 spans [0-9.]* x [0-9.]* um, over 8 um
 row point [0-9. ]* is [0-9.]* um from the nearest cluster centre, over 30 um
 spare_c00_dff0 is clocked from clockgate\$_1 (ICGx1_ASAP7_75t_L), not a unit gate
-spare_c01_dff0 hangs on u_est.u_gate.u_icg of u_est, which holds 0 of the 16 scan flops nearest cluster 01" \
-  "$work/spare_stray.def" "${spare_lefs[@]}" --spares --spare-clusters 7 --spare-reach 30
+spare_c01_dff0 hangs on u_est.u_gate.u_icg of u_est, which holds 0 of the 16 scan flops nearest cluster 01
+cluster 01 has its flops on the gates of u_est and u_proj, so the VT of its gates is unknown" \
+  "$work/spare_stray.def" "${spare_lefs[@]}" --spares --spare-clusters 7 --spare-reach 30 --spare-slvt-units "$slvt_units"
+
+# Fail an LVT gate in a cluster over an engine
+fails_on "LVT gate over an engine" spare_lvt "12 passed, 1 failed" \
+  "spare_c02_nand1 is NAND2x1_ASAP7_75t_L, not SLVT as the gates of cluster 02 over u_eng\[0\].u_eng" \
+  "$work/spare_lvt.def" "${spare_lefs[@]}" "${spares[@]}"
+
+# Fail an SLVT gate in a cluster over the scheduler, and an SLVT tie cell
+# and flop in clusters over the Gram unit and an engine
+fails_on "SLVT gate elsewhere, SLVT tie cell and flop" spare_slvt "12 passed, 1 failed" \
+  "spare_c04_xor0 is XOR2x1_ASAP7_75t_SL, not LVT as the gates of cluster 04 over u_sched
+spare_c03_tiehi is TIEHIx1_ASAP7_75t_SL, not LVT as every spare flop, tie cell and hold buffer
+spare_c02_dff0 is SDFHx1_ASAP7_75t_SL, not LVT as every spare flop, tie cell and hold buffer" \
+  "$work/spare_slvt.def" "${spare_lefs[@]}" "${spares[@]}"
+
+# Fail the good spare floorplan when the Gram unit is left out of the SLVT
+# units, and on a unit that the design does not have
+fails_on "SLVT units short of the Gram unit" spare_units "13 passed, 1 failed" \
+  "spare_c03_ao0 is AO22x1_ASAP7_75t_SL, not LVT as the gates of cluster 03 over u_gram
+SLVT unit u_grams has no unit gate in the design" \
+  "$work/spare.def" "${spare_lefs[@]}" --spares --spare-clusters 6 --spare-reach 75 \
+  --spare-slvt-units "u_eng[0].u_eng u_grams" --spare-final "$work/spare_final.def"
 
 # Fail the whole floorplan, which has no spares, on every spare check
-fails_on "whole floorplan against the spare checks" whole_spares "8 passed, 4 failed" \
+fails_on "whole floorplan against the spare checks" whole_spares "8 passed, 5 failed" \
   "no spare clusters
 no spare cells, so no row point reaches a cluster
 no spare cells to tie
-no spare flops to clock" \
+no spare flops to clock
+no spare clusters to hold to a VT" \
   "$work/whole.def" "${spare_lefs[@]}" "${spares[@]}"
 
 echo "$passed passed, $failed failed"
