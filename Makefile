@@ -240,46 +240,52 @@ $(LAYOUT_PICTURE): $(BUILD)/8_final.def flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py --def $< \
 	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),--lef $(lef)) $(PICTURE_ARGS) -o $@
 
-# Sign-off of the five releases, one whole run at a time, and the own
+# Sign-off of the six releases, one whole run at a time, and the own
 # checks of what sign-off does not measure on each layout, beside that
-# release's run. Every release must first rebuild to its recorded layout,
-# and releases 2.1 and 2.2 must keep release 2.0's abstract.
-signoff: $(BUILD)/8_final.gds views max-rank dense-gds dense-views fast-gds fast-views fast-grade-design \
-  spare-gds spare-views spare-grade-design
-	@mkdir -p $(CHECK_DIR) build/checks/max_rank $(DENSE_CHECK_DIR) $(FAST_CHECK_DIR) $(SPARE_CHECK_DIR)
+# release's run. The layouts are built first, LAYOUT_JOBS at a time, each
+# at its pinned thread count. Every release must then rebuild to its
+# recorded layout, and releases 2.1 to 2.3 must keep release 2.0's abstract.
+LAYOUT_JOBS ?= 2
+SIGNOFF_RELEASES = own-checks:$(CHECK_DIR):tpmi max-rank-own-checks:build/checks/max_rank:tpmi_max_rank \
+  dense-own-checks:$(DENSE_CHECK_DIR):tpmi_dense fast-own-checks:$(FAST_CHECK_DIR):tpmi_fast \
+  spare-own-checks:$(SPARE_CHECK_DIR):tpmi_spare single-layer-own-checks:$(SINGLE_LAYER_CHECK_DIR):tpmi_single_layer
+
+signoff:
+	$(MAKE) --no-print-directory -j $(LAYOUT_JOBS) signoff-layouts
 	@status=0; \
 	echo "signoff: releases against their recorded layouts"; \
 	sha256sum -c flow/release_layouts.sha256 || status=1; \
-	for release in 2_1 2_2; do \
+	for release in 2_1 2_2 2_3; do \
 	  echo "signoff: release $${release/_/.} abstract against release 2.0's"; \
 	  cmp views/release_$$release/tpmi.lef views/release_2_0/tpmi.lef && echo "signoff: views/release_$$release/tpmi.lef is release 2.0's" || status=1; \
 	done; \
-	$(MAKE) --no-print-directory own-checks > $(CHECK_DIR)/own-checks.log 2>&1 & \
-	checks=$$!; \
-	signoff run signoff/tpmi.toml --out build/signoff/tpmi || status=1; \
-	wait $$checks || status=1; \
-	cat $(CHECK_DIR)/own-checks.log; \
-	$(MAKE) --no-print-directory max-rank-own-checks > build/checks/max_rank/own-checks.log 2>&1 & \
-	checks=$$!; \
-	signoff run signoff/tpmi_max_rank.toml --out build/signoff/tpmi_max_rank || status=1; \
-	wait $$checks || status=1; \
-	cat build/checks/max_rank/own-checks.log; \
-	$(MAKE) --no-print-directory dense-own-checks > $(DENSE_CHECK_DIR)/own-checks.log 2>&1 & \
-	checks=$$!; \
-	signoff run signoff/tpmi_dense.toml --out build/signoff/tpmi_dense || status=1; \
-	wait $$checks || status=1; \
-	cat $(DENSE_CHECK_DIR)/own-checks.log; \
-	$(MAKE) --no-print-directory fast-own-checks > $(FAST_CHECK_DIR)/own-checks.log 2>&1 & \
-	checks=$$!; \
-	signoff run signoff/tpmi_fast.toml --out build/signoff/tpmi_fast || status=1; \
-	wait $$checks || status=1; \
-	cat $(FAST_CHECK_DIR)/own-checks.log; \
-	$(MAKE) --no-print-directory spare-own-checks > $(SPARE_CHECK_DIR)/own-checks.log 2>&1 & \
-	checks=$$!; \
-	signoff run signoff/tpmi_spare.toml --out build/signoff/tpmi_spare || status=1; \
-	wait $$checks || status=1; \
-	cat $(SPARE_CHECK_DIR)/own-checks.log; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  IFS=: read checks folder config <<< "$$release"; \
+	  mkdir -p $$folder; \
+	  $(MAKE) --no-print-directory $$checks > $$folder/own-checks.log 2>&1 & \
+	  job=$$!; \
+	  signoff run signoff/$$config.toml --out build/signoff/$$config || status=1; \
+	  wait $$job || status=1; \
+	  cat $$folder/own-checks.log; \
+	done; \
 	exit $$status
+
+# The layouts of the six releases, each release's stages in one make of its
+# own, so that two releases build side by side and no two makes share a
+# build folder. Release 2.3 starts from release 2.2's layout.
+signoff-layouts: $(BUILD)/8_final.gds views max-rank signoff-layout-dense signoff-layout-fast \
+  signoff-layout-spare signoff-layout-single-layer
+
+signoff-layout-dense: $(MAX_RANK_SRC)/applied
+	@$(MAKE) --no-print-directory $(DENSE_VARS) gds views
+signoff-layout-fast: $(MAX_RANK_SRC)/applied
+	@$(MAKE) --no-print-directory $(FAST_VARS) gds views grade-design
+signoff-layout-spare: $(MAX_RANK_SRC)/applied
+	@$(MAKE) --no-print-directory $(SPARE_VARS) gds views grade-design
+signoff-layout-single-layer: signoff-layout-spare $(SINGLE_LAYER_SRC)/applied
+	@$(MAKE) --no-print-directory $(SINGLE_LAYER_VARS) gds views
+
+.PHONY: signoff-layouts signoff-layout-dense signoff-layout-fast signoff-layout-spare signoff-layout-single-layer
 
 .PHONY: cts route eco finish gds views update-views layout-picture signoff
 
@@ -713,3 +719,24 @@ single-layer-mutants: $(SINGLE_LAYER_SRC)/applied
 	  --runs layer_choice layer_writes layer_resets axi workload --work $(SINGLE_LAYER)/mutants --jobs 4
 
 .PHONY: single-layer-mutants
+
+# Setup and hold of the paths that a metal-only change adds or taps, at SS
+# and FF in both modes, one session each: on the layout that the change
+# starts from (PATHS_STAGE=start) or on the changed one
+PATHS_STAGE ?= final
+NEW_PATHS_DIR = $(BUILD)/timing/new_paths_$(PATHS_STAGE)
+new-paths:
+	@mkdir -p $(NEW_PATHS_DIR)
+	@if [ "$(PATHS_STAGE)" = start ]; then dir=$(METAL_ECO_START); list=$(NEW_PATHS_START); else dir=$(BUILD); list=$(NEW_PATHS); fi; \
+	for corner in ss ff; do for mode in func shift; do \
+	  if [ $$corner = ss ]; then libs="$(SLOW_LIB_FILES)"; else libs="$(FAST_LIB_FILES)"; fi; \
+	  CORNER=$$corner MODE=$$mode LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" LIB_FILES="$$libs" \
+	    DESIGN=$$dir/8_final.def SDC_FILE=flow/tpmi_$$mode.sdc SPEF_FILE=$$dir/8_final.spef PATH_LIST=$$list \
+	    CLOCK_PINS='$(NEW_PATHS_CLOCKS)' $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/new_paths.tcl \
+	    > $(NEW_PATHS_DIR)/$$corner-$$mode.log 2>&1 & \
+	done; done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h '^new paths:' $(NEW_PATHS_DIR)/*.log; \
+	for log in $(NEW_PATHS_DIR)/*.log; do grep -q '^new paths: [0-9]* checks read' $$log || { echo "new-paths: FAIL $$log has no end"; status=1; }; done; \
+	exit $$status
+
+.PHONY: new-paths

@@ -5,7 +5,7 @@ The plan was reviewed before any design work by reviewers who had no part in
 it. Each finding below came with a failing case, and the plan was changed as
 stated. A second reading of the plan added S1 to S3. The last column names
 the test or run that covers the finding. A review of the release 1.1 plan
-added E1 to E3, and a review of the release 2.0 plan D1 to D5, a review of the release 2.1 plan F1 to F5, and a review of the release 2.2 plan G1 to G4. Bench runs are the ``+test=`` runs
+added E1 to E3, and a review of the release 2.0 plan D1 to D5, a review of the release 2.1 plan F1 to F5, a review of the release 2.2 plan G1 to G4, and a review of the release 2.3 plan H1 to H4. Bench runs are the ``+test=`` runs
 of ``tb/tpmi_tb.sv``, model tests are under ``model/tests``, and unit tests
 under ``tests/unit``.
 
@@ -347,3 +347,64 @@ under ``tests/unit``.
      - With the spares on the units' gated trees most stop in idle; the
        plan derives the figure from where they hang.
      - ``check-idle-power`` on the release 2.2 layout
+   * - H1
+     - major
+     - The used spare flop's data input was tied in release 2.2, so no hold
+       repair padded any path into it. Taken from the reset tap's own
+       output, which runs on the ungated ``axi_clk`` trunk about 60 ps
+       early at SS, the reset path is clock-to-output, one gate and a
+       short wire, and fails hold at FF in both modes; a metal change can
+       add at most the cluster's two hold buffers.
+     - The four paths into the data input are new paths. The reset and
+       write-select terms come from the inputs of ``carrier[1]``'s data
+       logic, downstream of its hold repair, and the data bit from the net
+       that feeds ``MODE(0).max_rank[0]``. All four were timed at SS and FF
+       on the release 2.2 database before the cluster was chosen; the
+       weakest had +64.3 ps of hold at FF, so no hold buffer is used.
+     - ``make single-layer-new-paths`` on both layouts (the plan, section
+       Release 2.3, New timing paths); hold at SS and FF in both modes in
+       the release 2.3 sign-off, with the paths named in its run record
+   * - H2
+     - major
+     - The limit is held per user until its report: gating each of 16
+       entries that load from their own ``MODE(u).max_rank`` would take
+       about 64 cells and a 32-load net, most of the estimator's spares,
+       found only when equivalence fails after routing.
+     - The release 1.1 RTL captures one 2-bit limit in the shape stage,
+       selected by the sop's user, before the table holds it per user; the
+       gate goes on that selection. The netlist was read first: the shape
+       registers load under their unit's clock gate, so the selection's two
+       nets feed their data inputs directly, and one NAND2 and one AO22
+       gate them. The scheduler's bank load is not used.
+     - The connection points in the plan and the run record; equivalence
+       of the changed layout with the resynthesized release 2.3 RTL in its
+       sign-off; bench runs of the new field on RTL and netlists
+   * - H3
+     - minor
+     - The base section of the plan said parameters are captured at the
+       first accepted sop, releases 1.1 and 2.3 say the port-0 sop: with
+       runs in port order 1, 0, 2, 3 and a ``CTRL`` write between the first
+       two sops the two readings differ.
+     - The specification already settles it: only a port-0 sop opens an
+       occasion. The same-edge outcome of a ``CTRL`` write and a port-0 sop
+       is derived from the capture's load enable: a sop sampled at
+       ``core_clk`` edge S is captured at S+2, so a write that lands at S
+       or S+1 applies to it and one that lands at S+2 does not.
+     - The specification, section Where requests meet; the bench run
+       ``single_layer``, which places writes to land at S-1 to S+3 and
+       checks the edge at which each one landed
+   * - H4
+     - major
+     - The ``[frozen]`` table froze only the cell layers, M8 and M9, and
+       the GDS XOR only the layers below the first routing layer: a reroute
+       that notches a followpin rail or drops a via landing of the grid
+       would pass, and a new V1 via on a spare's open output would fail an
+       XOR that counted V1 as held.
+     - The plan names the layers a change may use (M1 to M7, V1 to V6).
+       The supply nets' special wiring is compared shape for shape on
+       every layer, and the XOR covers the front-end and
+       local-interconnect layers and V7 to M9.
+     - ``make single-layer-check-supply`` (its test fails on a notched
+       rail), ``make single-layer-check-held-layers`` (its test fails on a
+       cell moved by one site), and ``[frozen]`` in the release 2.3
+       sign-off

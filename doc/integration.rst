@@ -1053,3 +1053,51 @@ A metal-only change on release 2.2
 The layout's figures are in the README and run 023: setup +17.9 ps at SS,
 hold +1.1 ps at FF, 62.10 mW at TT and a static drop of 2.14% on VDD and
 2.03% on VSS; the idle share of standard-cell power is 3.5%.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with ``CTRL[4]`` ``single_layer`` (the
+specification, section Register map), made in metal alone on the release
+2.2 layout. For the SoC it is release 2.2: the LEF abstract
+``views/release_2_3/tpmi.lef`` is release 2.0's byte for byte, and the
+pins, clocks (833.3 and 1,666.6 ps, 5.0 ns in shift), scan chains and
+their order, report word and report chain are those of release 2.2. The
+base masks are release 2.2's; only the signal wiring of 22 nets on M1 to
+M7 and V1 to V6 changes. The timing views ``views/release_2_3/tpmi_ss.lib``,
+``tpmi_tt.lib`` and ``tpmi_ff.lib`` are new, since the read data and the
+paths into the estimator's shape stage changed. The used spare flop stays
+on its chain in its place, but what it captures now comes from the new
+logic, so the SoC's scan patterns must be generated again.
+
+The new field
+~~~~~~~~~~~~~
+
+Software writes ``CTRL`` with ``single_layer`` at 1 (and ``carrier``
+unchanged in the same byte) when the carrier's receiver drops to one layer
+per user; every occasion whose port-0 sop is captured from then on reports
+rank 1, and occasions already open keep their limits. A write of 0 gives
+each user its own ``MODE(u).max_rank`` again from its next port-0 sop.
+``axi_rst_n`` clears the bit; ``core_rst_n`` leaves it. Pace, report
+latency and the report word are those of release 2.2.
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+Eight spares are in use; ``views/release_2_3/spares.txt`` lists them at
+its end, each with the net it drives:
+
+* ``spare_c02``: the flop ``dff0`` (the register bit), ``inv0``, ``ao0``,
+  ``ao1``, ``ao2`` and ``nor0``;
+* ``spare_c03``: ``nand0`` and ``ao0``.
+
+1,976 spares are left. Cluster 02 has one spare flop (``dff1``) left on
+the register block's write gate, and cluster 01 two; a next register bit
+of the block takes those. Clusters 02 and 03 keep their hold buffers and
+BUFx4s. A next change follows the steps of release 2.2 above, on the
+release 2.3 database (``build/single_layer/8_final.odb``), with release
+2.3's own checks: the supply-wiring comparison and the GDS XOR against the
+layout it starts from, and its ``[frozen]`` table, which also holds V7,
+M8, V8 and M9. The router moves other nets' wires unless they are held:
+``flow/single_layer_eco.tcl`` holds every other net as a special net
+while it routes the changed ones.

@@ -1165,7 +1165,9 @@ A metal-only change on release 2.2 may use the signal layers M2 to M7 and
 the vias V1 to V6, and rewires spare inputs and outputs from their tie
 nets and open pins. It may not change a cell, a place, the fill, M1 (the
 cells' pins and rails), the supply straps on M8 and M9, the ports or the
-outline. It is judged by sign-off's ``[frozen]`` table against the release
+outline. *(Release 2.3 corrects this: the router reaches pins on M1, so a
+change may use M1 for signal wiring, and the rails on M1 are held by the
+supply-wiring comparison instead; see Release 2.3, Layers.)* It is judged by sign-off's ``[frozen]`` table against the release
 2.2 layout (``build/spare/8_final.def``) with ``keep = ["base_layers",
 "ports", "pins", "outline"]`` and ``layers = ["M1", "M8", "M9"]``, together with
 every check of a release: timing at the three corners, with no new hold
@@ -1175,6 +1177,233 @@ Targets: every item of the statement's target list at 1.2 GHz in release
 2.0's outline, as release 2.1; the LEF abstract identical to release
 2.0's; throughput that of release 1.1; the spares above, untouched by
 repair.
+
+Release 2.3
+-----------
+
+Release 2.3 adds ``CTRL[4]`` ``single_layer`` (the specification, section
+Register map), which limits every occasion to rank 1 with one register
+write, for a carrier whose receiver has dropped to one layer per user. It
+is made as a metal-only change on the release 2.2 layout: the same cells
+in the same places, fill, power grid, pins and LEF; only signal wiring
+changes, and every cell that the change uses is a spare of release 2.2.
+The RTL, model and testbench changes are patches in ``eco/`` applied after
+release 1.1's (``make single-layer-src``). The layout change starts from
+release 2.2's final database as make rebuilds it and is made by
+``flow/single_layer_eco.tcl`` in ``build/single_layer``
+(``make single-layer-TARGET``, settings in ``flow/single_layer.mk``).
+Releases 1.0 to 2.2 stay as they are.
+
+The change in RTL
+~~~~~~~~~~~~~~~~~
+
+* ``tpmi_regs``: a register ``single_layer``, reset by the register
+  block's reset tap and loaded with ``write_data[4]`` on a committed
+  ``CTRL`` write with ``write_strb[0]``, exactly as ``carrier`` is; bit 4
+  of the ``CTRL`` read value; an output ``cfg_single_layer``.
+* ``tpmi_est_shape``: the limit captured at a port-0 sop becomes
+  ``cfg_single_layer ? 1 : cfg_max_rank[user]``. The capture is the one
+  2-bit selection by the sop's user in the shape stage, before the table
+  holds it per user, so the bit is sampled at the port-0 sop like
+  ``MODE(u)`` and nowhere else (review finding H2).
+
+Connection points
+~~~~~~~~~~~~~~~~~
+
+Read from the release 2.2 netlist (``build/spare/8_final.v``). The ECO
+script checks each net against the pin named here and stops if the start
+layout is not release 2.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Point
+     - Net
+     - What it is, and the pin that shows it
+   * - reset (active low)
+     - ``net1723``
+     - The register block's reset tap, inverted and buffered, as it enters
+       the data logic of ``carrier[1]`` (``_123026_/A1``), downstream of
+       the buffers that the repair put on it
+   * - write select
+     - ``_054055_``
+     - Committed ``CTRL`` write with strobe 0, at ``_123026_/B2`` of the
+       same data logic
+   * - write select, inverted
+     - ``_054056_``
+     - The same select inverted, at ``_123026_/A2``
+   * - write data bit 4
+     - ``_032708_``
+     - ``write_data[4]`` as it reaches ``MODE(0).max_rank[0]``
+       (``_135896_/B3``)
+   * - ``CTRL`` read decode
+     - ``_055031_``, ``_031834_``
+     - The two terms that block ``carrier[1]``'s read-back
+       (``_135103_/B2`` and ``B3``); the decode is their NOR. Synthesis
+       merged the decode into the read multiplexer, so one spare NOR2
+       rebuilds it.
+   * - read value bit 4
+     - ``_089506_``
+     - The data input of ``s_axi_rdata[4]``, whose load enable is its
+       clock gate, so the read value enters it directly
+   * - limit bit 0, inverted
+     - ``_089367_``
+     - The selection of ``max_rank[user][0]`` before the inverter
+       ``_154284_`` that drove ``u_shape.max_rank[0]``
+   * - limit bit 1
+     - ``net6497``
+     - The selection of ``max_rank[user][1]`` after its two hold buffers,
+       at the data input of ``u_shape.max_rank[1]``
+
+The shape registers load under their unit's clock gate, so the capture's
+load multiplexer is the gate's enable and the two data inputs carry the
+selection itself: the gate at use goes on those two nets.
+
+Spares used
+~~~~~~~~~~~
+
+Eight cells from two clusters, of 1,984. The register bit takes a flop of
+``spare_c02`` (over the register block, clocked by its write gate, 21.7 um
+from the shape registers); the gate at use takes ``spare_c03`` (over the
+estimator, about 10 um from the shape registers), as the plan's section on
+spare clusters gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Spare
+     - Cell
+     - Function
+   * - ``spare_c02_dff0``
+     - SDFHx1
+     - ``single_layer``; QN gives its complement, which also stays the
+       next flop's scan input. Clock, scan input and scan enable unchanged.
+   * - ``spare_c02_inv0``
+     - INVx1
+     - ``single_layer`` from QN
+   * - ``spare_c02_ao0``
+     - AO22x1
+     - Load multiplexer: ``select & data_4 | select_n & single_layer``
+   * - ``spare_c02_ao1``
+     - AO22x1
+     - Reset term, as a 2-input AND (both pairs on the same inputs):
+       ``reset_n & next``, into the flop's D
+   * - ``spare_c02_nor0``
+     - NOR2x1
+     - ``CTRL`` read decode
+   * - ``spare_c02_ao2``
+     - AO22x1
+     - ``ctrl & single_layer | read_4``, B2 left on the tie-high net, into
+       ``s_axi_rdata[4]``
+   * - ``spare_c03_nand0``
+     - NAND2x1
+     - ``limit[0] | single_layer`` as NAND of the inverted selection and QN
+   * - ``spare_c03_ao0``
+     - AO22x1
+     - ``limit[1] & ~single_layer`` as AND of the selection and QN
+
+Every other input of the used cells stays on its tie net. The inverter
+``_154284_`` keeps its place and drives nothing. 1,976 spares stay unused:
+the spare list of release 2.3 (``views/release_2_3/spares.txt``) names the
+eight in use.
+
+New timing paths
+~~~~~~~~~~~~~~~~
+
+Release 2.2 tied the used flop's data input, so no hold repair ever padded
+a path into it, and a metal change can add no hold buffer (review finding
+H1). The reset and write-select terms are therefore taken where they
+enter ``carrier[1]``'s data logic, downstream of its hold repair, and not
+from the reset tap's own output, which runs on the ungated trunk about
+60 ps early at SS. Read on the release 2.2 database (``make
+single-layer-new-paths PATHS_STAGE=start``, parasitics of sign-off's extraction) before
+the cluster was chosen, at ``carrier[1]`` and ``MODE(0).max_rank[0]``,
+whose clocks arrive with those of the candidate flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Path (func mode)
+     - hold SS
+     - hold FF
+     - setup SS
+     - setup FF
+   * - reset tap through ``net1723`` to ``carrier[1]``
+     - +184.1
+     - +90.9
+     - +1705.0
+     - +1828.1
+   * - select through ``_054055_`` to ``carrier[1]``
+     - +170.9
+     - +79.7
+     - +1611.0
+     - +1786.8
+   * - select through ``_054056_`` to ``carrier[1]``
+     - +199.8
+     - +92.4
+     - +1611.0
+     - +1786.8
+   * - ``write_data[4]`` through ``_032708_`` to ``max_rank[0][0]``
+     - +124.9
+     - +64.3
+     - +1765.6
+     - +1855.4
+   * - limit bit 0 through ``_089367_`` to ``u_shape.max_rank[0]``
+     - +79.9
+     - +35.5
+     - +555.3
+     - +754.2
+   * - limit bit 1 through ``net6497`` to ``u_shape.max_rank[1]``
+     - +120.8
+     - +56.2
+     - +525.4
+     - +736.5
+
+Slacks in ps. The clock of ``spare_c02_dff0`` arrives within 0.7 ps of
+``carrier[1]``'s at SS (237.5 to 250.3 ps) and at FF (141.5 to 147.9 ps),
+and the used paths add two gates and their wire, so the hold slack into
+the used flop is at least that of ``carrier[1]``'s own: the cluster's hold
+buffers have nothing to cover, and none is used. The new path from the
+flop's QN to the shape registers is launched by the ``axi_clk`` write gate
+and captured on ``core_clk``, one 833.3 ps period later; its capture clock
+arrives 6 to 16 ps after the launch, which the clock-to-output and the
+gate cover. In shift mode ``scan_en`` selects every scan input, so the new
+data paths are not timed there; the flop's scan hop keeps its release 2.2
+path with two more loads on QN.
+
+The slacks of the new paths on the release 2.3 layout are in the run
+record of release 2.3 (section Targets of the README names it).
+
+Layers
+~~~~~~
+
+A metal-only change on release 2.2 may use M1 to M7 and the vias V1 to V6:
+the router reaches the cells' pins on M1, as every signal net of release
+2.2 does (326,466 M1 segments in its nets), so M1 is not held. It may not
+change a cell, a place, the fill, the ports, the pins or the outline, or
+any shape on V7, M8, V8 or M9, and it may not change the supply nets'
+special wiring on any layer, since the followpin rails lie on M1 and the
+via stacks to the straps on V1 to V6. Sign-off's ``[frozen]`` table keeps
+``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline`` and the
+layers V7, M8, V8 and M9 against the release 2.2 layout (review finding
+H4). Two own checks cover the rest: ``make single-layer-check-supply``
+compares the supply wiring shape for shape on every layer, and ``make
+single-layer-check-held-layers`` XORs the two GDS files on every
+front-end and local-interconnect layer and on V7 to M9.
+
+Routing the change
+~~~~~~~~~~~~~~~~~~
+
+The detailed router moves the wires of other nets to make way and touched
+3,224 nets when it was simply run again after the edit. The ECO script
+therefore holds every other net as a special net while it routes, which
+the router leaves as it stands, and lets them go afterwards; a check of
+the whole layout then finds no marker and no open. Only the 22 nets whose
+pins the change rewires are routed again, which bounds sign-off's
+``nets_rerouted`` figure at 22.
 
 Unit interfaces
 ---------------

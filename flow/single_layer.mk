@@ -18,5 +18,12 @@ export METAL_ECO_BOTTOM_LAYER METAL_ECO_TOP_LAYER
 PLACED_DEF = build/spare/4_place.def
 METAL_ECO_HELD = release-2.3
 
-# The layout picture marks the spares in use
-PICTURE_ARGS = --mark '^(spare_c[0-9]+)_' --mark-label 'spare clusters'
+# The paths that the change taps on release 2.2 and those that it adds,
+# with the clock pins whose arrivals they compare
+NEW_PATHS_START = flow/single_layer_paths_start.txt
+NEW_PATHS = flow/single_layer_paths.txt
+NEW_PATHS_CLOCKS = u_regs.carrier[1]$$_SDFFE_PP0P_/CLK spare_c02_dff0/CLK u_est.u_shape.max_rank[0]$$_DFFE_PP_/CLK u_regs.s_axi_rdata[4]$$_DFFE_PP_/CLK
+
+# The layout picture marks the spares in use, framed by cluster
+PICTURE_ARGS = --mark '^(spare_c0[23])_(?:(?<=c02_)(?:dff0|inv0|ao[012]|nor0)|(?<=c03_)(?:nand0|ao0))$$' \
+  --mark-label 'spares in use'
