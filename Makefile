@@ -716,7 +716,7 @@ single-layer-%: $(SINGLE_LAYER_SRC)/applied
 # Mutants of the release 2.3 RTL lines against the single-layer runs
 single-layer-mutants: $(SINGLE_LAYER_SRC)/applied
 	python3 scripts/max_rank_mutants.py --src $(SINGLE_LAYER_SRC) --patch eco/single_layer_rtl.patch \
-	  --runs layer_choice layer_writes layer_resets axi workload --work $(SINGLE_LAYER)/mutants --jobs 4
+	  --runs single_layer axi workload --work $(SINGLE_LAYER)/mutants --jobs 4
 
 .PHONY: single-layer-mutants
 

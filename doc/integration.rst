@@ -1050,7 +1050,7 @@ A metal-only change on release 2.2
    buffers into the path.
 #. Write new Liberty views; the LEF abstract stays release 2.0's.
 
-The layout's figures are in the README and run 023: setup +17.9 ps at SS,
+The layout's figures are in the release notes and run 023: setup +17.9 ps at SS,
 hold +1.1 ps at FF, 62.10 mW at TT and a static drop of 2.14% on VDD and
 2.03% on VSS; the idle share of standard-cell power is 3.5%.
 
