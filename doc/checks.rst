@@ -49,7 +49,28 @@ figure.
      - 5 ps
 
 Release 2.2 adds an eighth, ``check-spares`` (below), to its own
-checks.
+checks. Release 2.3, a metal-only change, adds two that compare its layout
+with the release 2.2 layout that it starts from (section Metal-only
+changes):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 40 16
+
+   * - Target
+     - Script
+     - Measures
+     - Limit
+   * - ``check-supply``
+     - ``supply_compare.py``
+     - The supply nets' special wiring, pins and vias, shape for shape on
+       every layer
+     - No difference
+   * - ``check-held-layers``
+     - ``gds_xor.py``
+     - XOR of the two GDS files on every front-end and
+       local-interconnect layer and on V7 to M9
+     - No difference
 
 Running the checks
 ------------------
@@ -313,12 +334,16 @@ Spare cells
 The floorplan check (``scripts/check_floorplan.py``, ``make
 check-floorplan``) holds the outline, macros, keep-outs, pins, chains,
 port buffers and layers of the placed design. For a release with spare
-clusters (``SPARE_CLUSTERS`` in its settings, release 2.2) it adds five
+clusters (``SPARE_CLUSTERS`` in its settings, release 2.2) it adds six
 checks of the spares:
 
 * contents: every ``spare_*`` cell belongs to a cluster ``spare_cNN``, and
   each cluster holds exactly its 32 cells of the right kinds and drives,
   LVT or SLVT; the cluster count is ``SPARE_CLUSTERS``;
+* VTs: the gates of each cluster whose flops hang on the gate of a unit
+  in ``SPARE_SLVT_UNITS`` (the engines and the Gram unit) are SLVT, and
+  those of every other cluster LVT; flops, tie cells and hold buffers are
+  LVT everywhere, as the flow swaps only the gates;
 * places: every spare FIRM or FIXED in the core, outside every macro's
   keep-out, on no other cell, each cluster within 8 um, and the farthest
   point of a row (sampled every 0.5 um outside the keep-outs) within
@@ -345,10 +370,44 @@ and fails a spare moved in the final layout, a spare gate with an open
 input, a spare flop on the ungated trunk, a floorplan with nine faults of
 the other spare checks, and a floorplan without spares.
 
-The check takes FIRM and FIXED alike, as OpenROAD writes both as FIXED in
-DEF, accepts either VT for any spare, and does not check the site grid or
+The VT check fails an LVT gate in a cluster over an engine and an SLVT
+gate elsewhere in the test. The check takes FIRM and FIXED alike, as
+OpenROAD writes both as FIXED in DEF (the flow sets the spares FIRM, and
+all 1,984 read FIXED in release 2.2's DEF), and does not check the site grid or
 row orientation of the spares, which the flow's ``check_placement`` and
 sign-off's placement check judge.
+
+Metal-only changes
+------------------
+
+A metal-only change keeps every cell, the fill and the supply grid of the
+layout it starts from; sign-off's ``[frozen]`` table holds the cells, pins
+and outline, and the layers V7 to M9. Two checks cover what it does not:
+
+* ``check-supply`` (``scripts/supply_compare.py``) reads the
+  ``SPECIALNETS`` section of both DEF files and compares, for VDD and VSS,
+  every special wire (layer, width, shape type, points) and every via on
+  them, as unordered sets, together with the nets' connections and use,
+  the supply pins and the definitions of the vias used. An unreadable
+  line, a missing section, net or via definition fails. The followpin
+  rails on M1 and the via stacks on V1 to V6 lie on layers that the change
+  may use, so this is what holds them. Its test
+  (``tests/unit/supply/run.sh``) passes a DEF against itself, reordered,
+  and with a signal net rerouted, and fails a VDD rail notched by 80 nm, a
+  VSS rail narrowed, a moved supply pin and five unreadable inputs.
+* ``check-held-layers`` (``scripts/gds_xor.py``) XORs the flattened top
+  cells of the two GDS files in 30 um tiles on every layer that the cell
+  library draws below M1 (well, fin, gate, gate cut, active, selects, LIG,
+  LISD, V0, SDT, the VT layers and the cell boundary), the die area, and
+  V7, M8, V8 and M9. A held layer that is empty in both files fails,
+  except those of the kit's layer map that the library draws nowhere,
+  which are listed. Its test (``tests/unit/gds_xor/run.sh``) passes a GDS
+  against itself and against a copy with a signal rerouted, and fails a
+  cell moved by one site, grid layers missing and bad arguments.
+
+On release 2.3 against release 2.2, ``check-supply`` compared 89,034
+shapes of VDD and VSS in 3.4 s and ``check-held-layers`` 21 drawn layers in
+66 s; both pass.
 
 Last results
 ------------

@@ -1334,35 +1334,36 @@ whose clocks arrive with those of the candidate flops:
    * - reset tap through ``net1723`` to ``carrier[1]``
      - +184.1
      - +90.9
-     - +1705.0
-     - +1828.1
+     - +1371.6
+     - +1494.7
    * - select through ``_054055_`` to ``carrier[1]``
      - +170.9
      - +79.7
-     - +1611.0
-     - +1786.8
+     - +1277.6
+     - +1453.4
    * - select through ``_054056_`` to ``carrier[1]``
      - +199.8
      - +92.4
-     - +1611.0
-     - +1786.8
+     - +1277.6
+     - +1453.4
    * - ``write_data[4]`` through ``_032708_`` to ``max_rank[0][0]``
      - +124.9
      - +64.3
-     - +1765.6
-     - +1855.4
+     - +1432.2
+     - +1522.0
    * - limit bit 0 through ``_089367_`` to ``u_shape.max_rank[0]``
      - +79.9
      - +35.5
-     - +555.3
-     - +754.2
+     - +388.6
+     - +587.5
    * - limit bit 1 through ``net6497`` to ``u_shape.max_rank[1]``
      - +120.8
      - +56.2
-     - +525.4
-     - +736.5
+     - +358.7
+     - +569.8
 
-Slacks in ps. The clock of ``spare_c02_dff0`` arrives within 0.7 ps of
+Slacks in ps, at the grade's 833.3 ps; the register block's paths end on
+``axi_clk`` (1,666.6 ps). The clock of ``spare_c02_dff0`` arrives within 0.7 ps of
 ``carrier[1]``'s at SS (237.5 to 250.3 ps) and at FF (141.5 to 147.9 ps),
 and the used paths add two gates and their wire, so the hold slack into
 the used flop is at least that of ``carrier[1]``'s own: the cluster's hold
@@ -1372,7 +1373,9 @@ and captured on ``core_clk``, one 833.3 ps period later; its capture clock
 arrives 6 to 16 ps after the launch, which the clock-to-output and the
 gate cover. In shift mode ``scan_en`` selects every scan input, so the new
 data paths are not timed there; the flop's scan hop keeps its release 2.2
-path with two more loads on QN.
+path with two more loads on QN. The open timer passes no clock through a
+clock gate whose test enable is held at 1, so ``make new-paths`` reads no
+clock arrival in shift mode, and sign-off alone times that mode.
 
 The slacks of the new paths on the release 2.3 layout are in the run
 record of release 2.3 (section Targets of the README names it).

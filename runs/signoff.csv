@@ -75,6 +75,25 @@ tpmi_max_rank,setup_slack_ns,0.037962
 tpmi_max_rank,synth_cells,88919
 tpmi_max_rank,timed_endpoints,101752
 tpmi_max_rank,wire_length_um,590269
+tpmi_single_layer,bench_group_cycles,215
+tpmi_single_layer,bench_idle_end_ns,18520
+tpmi_single_layer,bench_idle_start_ns,16018
+tpmi_single_layer,bench_load_end_ns,15978
+tpmi_single_layer,bench_load_start_ns,430
+tpmi_single_layer,bench_report_latency_cycles,3524
+tpmi_single_layer,bench_user_cycles,3280
+tpmi_single_layer,cell_area_um2,16833.4
+tpmi_single_layer,core_area_um2,33851.8
+tpmi_single_layer,die_area_um2,34699.4
+tpmi_single_layer,excepted_endpoints,0
+tpmi_single_layer,exceptions,2
+tpmi_single_layer,hold_slack_ns,0.001117
+tpmi_single_layer,period_ns,0.8333
+tpmi_single_layer,power_mw,62.1017
+tpmi_single_layer,setup_slack_ns,0.017947
+tpmi_single_layer,synth_cells,90518
+tpmi_single_layer,timed_endpoints,101946
+tpmi_single_layer,wire_length_um,559837
 tpmi_spare,bench_group_cycles,215
 tpmi_spare,bench_idle_end_ns,18520
 tpmi_spare,bench_idle_start_ns,16018

@@ -76,6 +76,10 @@ close $channel
 foreach pin [objects pin $::env(CLOCK_PINS)] {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e12 || abs($late) > 1e12} {
+    puts [format "new paths: %s %s clock %-40s no arrival" $::env(MODE) $corner [get_full_name $pin]]
+    continue
+  }
   puts [format "new paths: %s %s clock %-40s %8.1f %8.1f ps" $::env(MODE) $corner [get_full_name $pin] $early $late]
 }
 puts "new paths: $count checks read"
