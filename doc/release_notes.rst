@@ -1,6 +1,59 @@
 Release notes
 =============
 
+Release 2.3
+-----------
+
+Release 2.3 adds ``CTRL[4]`` ``single_layer`` to release 2.2: while it is
+1, every occasion whose port-0 sop is captured reports rank 1, with one
+register write (the specification, section Register map). It is a
+metal-only change on the release 2.2 layout: the same cells in the same
+places, the same fill, power grid, pins and LEF; only the signal wiring of
+22 nets on M1 to M7 changes, and the eight cells it uses are spares of
+release 2.2 (a flop, an inverter, three AO22, a NOR2 in cluster 02; a
+NAND2 and an AO22 in cluster 03). The RTL, model and testbench changes are
+patches in ``eco/`` on release 1.1's copy of the sources. Releases 1.0 to
+2.2 stay as they are. Pace, report latency and report word are release
+2.2's (215, 3,280 and 3,524 cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - Abstract (release 2.0's)
+     - ``views/release_2_3/tpmi.lef``, equal to ``views/release_2_0/tpmi.lef``
+   * - Timing models, functional mode at 833.3 ps
+     - ``views/release_2_3/tpmi_ss.lib``, ``tpmi_tt.lib``, ``tpmi_ff.lib``
+   * - Spare list, with the spares in use at its end
+     - ``views/release_2_3/spares.txt``
+   * - Layout, netlist, parasitics and constraints
+     - ``make single-layer-views`` writes them to ``build/single_layer/views``
+
+The integration notes, section Release 2.3, give the new field, the spares
+used and those left. Corners, modes and limits are release 2.2's.
+
+Known limitations of release 2.3, beside those of release 2.2:
+
+* **Not yet released.** Its whole sign-off (run 024) printed SIGNOFF PASS
+  and every own check passed, but the release run from a fresh clone has
+  not been made, so its layout hash is not yet recorded.
+* **New scan patterns.** The used spare flop stays on its chain, but what
+  it captures now comes from the new logic.
+* **Fewer spares for the register block.** Three spare flops on the
+  register block's write gate remain (one in cluster 02, two in cluster
+  01).
+
+Targets
+~~~~~~~
+
+From run 024 (``runs/024_single_layer_signoff.rst``): every figure of the
+release 2.2 table stands unchanged (setup +17.9 ps at SS, hold +1.1 ps at
+FF, macro-input hold +7.6 ps, insertion 276.3 ps and skew 38.6 ps at SS,
+SLVT 9.6%, 62.10 mW at TT, idle 3.5%, IR 2.14% and 2.03%), and sign-off's
+``[frozen]`` table reads 0 cells added, removed, resized or moved and 22
+nets rerouted. The README gives the table.
+
 Release 2.2
 -----------
 

@@ -238,6 +238,44 @@ and the routed netlist too (run 022). The scan flush shifts through the
 spare flops on their chains, and the four-state reset check passes with
 them, since they feed only the chains.
 
+Release 2.3
+-----------
+
+Release 2.3's RTL, model and testbench changes are patches on release
+1.1's copy (``make single-layer-src``); the bench patch was written from
+the specification by another author than the RTL patch. ``make
+single-layer-test`` runs the copy's model tests (82, among them
+``test_single_layer.py``), the unit tests of ``est``, ``sched`` and
+``top`` (the estimator's capture with the bit set, the register's reset
+and the edge at which a write lands) and the twelve bench runs, then the
+bench from three random starts: 6 of 6 suites pass. The new bench run
+``single_layer`` checks, against the model: ``CTRL`` reset value,
+read-back, field masks and strobes, a write with ``s_axi_wstrb[0]`` low;
+every coherence value with every ``max_rank``, bit clear, set and clear
+again, and edge cases of rank-1 choice; writes between runs, while the
+user is queued and while scored; writes placed to land at ``core_clk``
+edges S-1 to S+3 of a port-0 sop, each checked for the edge it landed at;
+``axi_rst_n`` in mid-traffic with the bit set and ``core_rst_n`` alone,
+with accesses at the first allowed edge after each; and the pace and
+latency figures with the bit set and clear. Sign-off allows twelve bench
+runs, so release 1.1's ``rank_choice`` and ``rank_traffic`` are one run,
+``rank``, in this copy. The new runs fail on the release 1.1 RTL and on a
+scratch RTL that captures the bit one edge late.
+
+``make single-layer-mutants`` makes 6 mutants of the RTL patch's lines
+and the runs ``single_layer``, ``axi`` and ``workload`` kill all 6. On
+``signoff/tpmi_single_layer.toml`` (run 024) coverage was 99.18% of lines
+and 98.60% of branches, 27 of 30 mutants over all modules and 20 of 20 in
+control logic were caught (the three survivors of earlier releases,
+proved by ``make mutant-proofs``), every bench run passed on the
+synthesized and the routed netlists, and equiv proved the changed layout
+equal to the resynthesized release 2.3 RTL register by register.
+
+``make mutant-proofs`` was run again in full after the dispatch harness
+took its wiring from the top level: 27 runs, every survivor proof PROVED,
+every seeded bad mutant and the wiring drift FAILED as they must, and the
+cover reached, in 483 s with 4 jobs. Assumption W stays unproved.
+
 Known weaknesses
 ----------------
 
