@@ -28,3 +28,32 @@ as three patches for ``patch -p1`` from the project's root:
 unit and bench tests. ``make max-rank`` synthesizes the copy and patches the
 routed release 1.0 layout, as the plan describes in its section Release
 1.1.
+
+Release 2.3 patches
+-------------------
+
+Release 2.3 adds ``CTRL[4]`` ``single_layer`` to release 2.2 as a
+metal-only change. Its RTL, model and testbench changes are three more
+patches, applied after release 1.1's to a copy of release 1.1's copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Patch
+     - Content
+   * - ``single_layer_rtl.patch``
+     - The register bit in ``tpmi_regs`` with its read-back, and the
+       captured limit of 1 in the estimator's shape stage
+   * - ``single_layer_model.patch``
+     - The model's ``CTRL`` field and capture, and its tests
+   * - ``single_layer_tb.patch``
+     - The bench run ``single_layer`` with its case files, release 1.1's
+       two rank runs as one run ``rank`` (sign-off allows twelve runs),
+       the unit tests of the changed ports, and the design description's
+       runs in ``build/single_layer/src``
+
+``make single-layer-src`` applies them in ``build/single_layer/src``, and
+``make single-layer-test`` runs the copy's model, unit and bench tests.
+``make single-layer-TARGET`` makes the metal-only change on the release
+2.2 layout, as the plan describes in its section Release 2.3.
