@@ -35,8 +35,8 @@ used and those left. Corners, modes and limits are release 2.2's.
 
 Known limitations of release 2.3, beside those of release 2.2:
 
-* **Not yet released.** Its whole sign-off (run 024) printed SIGNOFF PASS
-  and every own check passed, but the release run from a fresh clone has
+* **Not yet released.** Its whole sign-off and ``--release`` (run 024)
+  printed SIGNOFF PASS and every own check passed, but the release run from a fresh clone has
   not been made, so its layout hash is not yet recorded.
 * **New scan patterns.** The used spare flop stays on its chain, but what
   it captures now comes from the new logic.

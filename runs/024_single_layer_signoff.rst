@@ -83,6 +83,11 @@ took 40 min and ended:
    PASS  rtl          7 of 7 items passed, 2351 s
    SIGNOFF PASS tpmi_single_layer: 30 passed; not applicable: antenna, levels, faults, record
 
+A third run, ``signoff run signoff/tpmi_single_layer.toml --release``,
+on the same layout at commit aa984d9, took 43 min and ended ``SIGNOFF
+PASS tpmi_single_layer: 31 passed; not applicable: antenna, levels,
+faults`` with the record check passing against the recorded figures.
+
 ``[frozen]`` against ``build/spare/8_final.def``: base layers, ports,
 pins, pin order, outline and V7, M8, V8 and M9 with 0 changes;
 cells_added, cells_removed, cells_resized and cells_moved 0, and
@@ -269,8 +274,14 @@ Failed or unchecked
   the bench change between the two runs does not reach the layout, its
   netlist or its views, and leaves the workload run, which the idle check
   uses, as it was.
-* The equivalence checker's own proof (``eqcheck``) of the changed layout
-  was not run; sign-off's equiv and rtl checks were.
+* The equivalence checker's own proof of the changed layout against the
+  release 2.3 RTL (``make single-layer-equiv EQUIV_STAGE=8_final``) ended
+  INCONCLUSIVE (exit 2) after 1,255 s, finding no relation between the
+  registers with the hints of the release 2.3 resynthesis. The same job
+  with release 2.2's synthesis hints, from which the layout's netlist
+  comes, also ended INCONCLUSIVE after 1,170 s (17,216 registers of the
+  reference left unpaired). Sign-off's equiv and rtl checks passed on the
+  layout. The patched release 1.1 layout gave the same verdict.
 * DRC was judged over sign-off's default draw of windows only.
 * Not a release run: ``make signoff`` from a fresh clone has not yet built
   and signed off all six releases, and the release 2.3 layout's hash is
