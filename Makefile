@@ -270,23 +270,6 @@ signoff:
 	done; \
 	exit $$status
 
-# The layouts of the six releases, each release's stages in one make of its
-# own, so that two releases build side by side and no two makes share a
-# build folder. Release 2.3 starts from release 2.2's layout.
-signoff-layouts: $(BUILD)/8_final.gds views max-rank signoff-layout-dense signoff-layout-fast \
-  signoff-layout-spare signoff-layout-single-layer
-
-signoff-layout-dense: $(MAX_RANK_SRC)/applied
-	@$(MAKE) --no-print-directory $(DENSE_VARS) gds views
-signoff-layout-fast: $(MAX_RANK_SRC)/applied
-	@$(MAKE) --no-print-directory $(FAST_VARS) gds views grade-design
-signoff-layout-spare: $(MAX_RANK_SRC)/applied
-	@$(MAKE) --no-print-directory $(SPARE_VARS) gds views grade-design
-signoff-layout-single-layer: signoff-layout-spare $(SINGLE_LAYER_SRC)/applied
-	@$(MAKE) --no-print-directory $(SINGLE_LAYER_VARS) gds views
-
-.PHONY: signoff-layouts signoff-layout-dense signoff-layout-fast signoff-layout-spare signoff-layout-single-layer
-
 .PHONY: cts route eco finish gds views update-views layout-picture signoff
 
 # Own checks
@@ -719,6 +702,24 @@ single-layer-mutants: $(SINGLE_LAYER_SRC)/applied
 	  --runs single_layer axi workload --work $(SINGLE_LAYER)/mutants --jobs 4
 
 .PHONY: single-layer-mutants
+
+# The layouts of the six releases, each release's stages in one make of its
+# own, so that two releases build side by side and no two makes share a
+# build folder. It stands after the release folders' definitions, which its
+# prerequisites name. Release 2.3 starts from release 2.2's layout.
+signoff-layouts: $(BUILD)/8_final.gds views max-rank signoff-layout-dense signoff-layout-fast \
+  signoff-layout-spare signoff-layout-single-layer
+
+signoff-layout-dense: $(MAX_RANK_SRC)/applied
+	@$(MAKE) --no-print-directory $(DENSE_VARS) gds views
+signoff-layout-fast: $(MAX_RANK_SRC)/applied
+	@$(MAKE) --no-print-directory $(FAST_VARS) gds views grade-design
+signoff-layout-spare: $(MAX_RANK_SRC)/applied
+	@$(MAKE) --no-print-directory $(SPARE_VARS) gds views grade-design
+signoff-layout-single-layer: signoff-layout-spare $(SINGLE_LAYER_SRC)/applied
+	@$(MAKE) --no-print-directory $(SINGLE_LAYER_VARS) gds views
+
+.PHONY: signoff-layouts signoff-layout-dense signoff-layout-fast signoff-layout-spare signoff-layout-single-layer
 
 # Setup and hold of the paths that a metal-only change adds or taps, at SS
 # and FF in both modes, one session each: on the layout that the change
