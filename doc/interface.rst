@@ -102,7 +102,9 @@ The SRS stream carries received sounding REs of up to eight carriers. It has
 no back-pressure: each copy samples the stream every cycle and forwards it
 unchanged to its east neighbour. A word sampled at edge k leaves on
 ``srs_out_*`` after edge k+2, so the neighbour samples it at edge k+3.
-``srs_out_*`` data pins hold their last value while ``srs_out_valid`` is 0.
+Every ``srs_out_*`` pin other than ``srs_out_valid``, ``srs_out_sop`` and
+``srs_out_eop`` among them, holds its last value while ``srs_out_valid`` is
+0.
 
 A run is the REs of one (user, receive port) pair in one SRS symbol, in
 ascending comb order. ``srs_in_sop`` marks its first RE and ``srs_in_eop`` its
@@ -111,7 +113,8 @@ without REs of other runs of that carrier between them. REs of other
 carriers may come in between.
 
 The block uses only the REs whose carrier equals the present value of
-``CTRL.carrier``; the carrier captured at an occasion's port-0 sop goes only
+``CTRL.carrier``: a word sampled at edge k is filtered with ``CTRL.carrier``
+as held just before edge k+1. The carrier captured at an occasion's port-0 sop goes only
 into its report. Only the sop word's user and receive-port tags are looked
 at, and the later words of a run belong to it whatever their tags. A run is
 used when the user is enabled at its port-0 sop and its RE count equals
@@ -148,8 +151,16 @@ An occasion is the four runs of one user, in receive-port order 0, 1, 2, 3.
 * The occasion is complete when its port-3 run ends correctly. The user is
   then queued for scoring, and counts as queued from that eop on, although
   ``STATUS`` shows it some 20 to 40 cycles later.
-* A port-0 sop for a user that is queued or being scored drops that run and
-  the occasion that it would open.
+* A port-0 sop of an enabled user that is queued or being scored drops
+  that run and the occasion that it would open. A disabled user's port-0
+  sop is ignored and not counted, as elsewhere.
+* A user is queued or being scored until its report enters the two-entry
+  report queue. ``REPORTS`` counts the report and ``STATUS`` clears the
+  user's bit two edges later. With ``rpt_out_ready`` at 1 and no upstream
+  word waiting, a port-0 sop of that user sampled two edges before the edge
+  at which its report is transferred on ``rpt_out``, or later, opens an
+  occasion, and one sampled three edges before is dropped. With ``rpt_out``
+  stalled and the queue full, the user stays queued.
 
 ``OCC_DROPS`` counts each discarded occasion once. A port-0 run that is
 dropped, for any reason, counts once in ``RUN_DROPS`` and once in
@@ -175,12 +186,17 @@ and ``rpt_out_valid`` are registers. The chain holds two-entry skid buffers
 at the west pin, the centre and the east pin. An upstream word accepted at
 edge k leaves on ``rpt_out_*`` after edge k+2, so it is available for
 transfer at edge k+3, when no stage is stalled by ``rpt_out_ready``.
+Once ``rpt_out_valid`` is 1, it and ``rpt_out_data`` hold until the word is
+transferred.
 
 Upstream words have strict priority at the east stage. A local report
 enters the east stage only in a cycle in which no upstream word is offered
 to it, so a local report never delays an upstream word. Words keep their
 order within each source; the order between an upstream word and a local
-report that wait together is upstream first.
+report that wait together is upstream first. Each stage passes one word a
+cycle while it is not stalled. Under a stall, the local reports that have
+entered the east stage (at most two) leave before the upstream words
+behind them.
 
 Report word
 -----------
@@ -218,7 +234,7 @@ Report word
      - Number of groups of the occasion minus 1
    * - [44:43]
      - coherence
-     - Coherence capability of the occasion
+     - ``MODE(u).coherence`` as captured at the port-0 sop (3 stays 3)
    * - [63:45]
      - zero
      - Always 0
@@ -226,7 +242,8 @@ Report word
 Register map
 ------------
 
-Every register is 32 bits wide and sits at a word address. Writes with
+Every register is 32 bits wide and sits at a word address, and address
+bits [1:0] are ignored. Writes with
 ``s_axi_wstrb`` other than 4'b1111 write only the strobed bytes. Reads of
 addresses that hold no register return 0, and writes to them are ignored.
 Every response is OKAY. Registers keep only their named fields, and other
@@ -328,9 +345,13 @@ A write lands in its register at the ``axi_clk`` edge at which
 ``s_axi_bvalid`` rises, one ``axi_clk`` edge after the later of its address
 and data handshakes. A port-0 sop sampled at ``core_clk`` edge S is captured
 two edges later, at edge S+2, with the register values held just before that
-edge. A ``CTRL`` write that lands at ``core_clk`` edge S+1 or earlier
-therefore applies to the occasion that the sop opens, and one that lands at
-edge S+2 or later does not. The same holds for a write of ``MODE(u)``.
+edge. A write of ``CTRL.single_layer`` that lands at ``core_clk`` edge S+1 or
+earlier therefore applies to the occasion that the sop opens, and one that
+lands at edge S+2 or later does not. The same holds for a write of
+``MODE(u)``. The enable is looked at at edge S+3, with ``USER_EN`` as held
+just before that edge, so a ``USER_EN`` write that lands at edge S+2 or
+earlier applies to the sop. ``CTRL.carrier`` filters the sop word itself,
+at the edge that samples it, as given under SRS stream.
 
 The user registers of user u (0 to 15) reset to 0. Software keeps each
 user's fields in their legal ranges: q from 1 to N_ZC - 1, N_ZC from 11 to
@@ -341,8 +362,13 @@ moves UE ports 1 and 3 of a four-port SRS to the other comb offset, where
 the 4-point transform can't separate them.
 
 The core counters and status are kept on ``core_clk`` and read by the AXI
-side as levels. A write of ``CLEAR`` is seen by the core as one event, since
-its strobe lasts two ``core_clk`` cycles and the core takes its rising edge.
+side as levels. ``RUN_DROPS`` and ``OCC_DROPS`` count a drop at ``core_clk``
+edge S+5, where edge S samples the word that shows it, for every kind of
+drop. ``REPORTS`` counts a report at the edge at which its user leaves
+``STATUS``. A write of ``CLEAR`` is seen by the core as one event, since its
+strobe lasts two ``core_clk`` cycles and the core takes its rising edge. A
+``CLEAR`` that lands at ``core_clk`` edge L acts at edge L+2, where the three
+counters load 0.
 
 Where requests meet
 -------------------
@@ -353,8 +379,11 @@ Where requests meet
 
    * - Requests
      - Outcome
-   * - AXI write and AXI read of one register at the same edge
-     - The read returns the value from before the write.
+   * - AXI write and AXI read of one register
+     - A read takes a register's value as it stands just before the
+       ``axi_clk`` edge at which ``s_axi_rvalid`` rises, one edge after its
+       address handshake, so a write that lands at that edge is not seen.
+       It takes the counters and ``STATUS`` at its address handshake.
    * - AXI write of a user's parameters during one of its occasions
      - The occasion keeps the values captured at its port-0 sop; the new
        values apply from the next port-0 sop.

@@ -296,9 +296,11 @@ The scheduler scores queued users lowest index first. For each group it
 issues one combined read of the four memories, which waits while any of
 them is written. The Gram, projection, engines and scorer form a pipeline
 with valid and ready between units, so the next group's read and Gram run
-while the current group's candidates are in the engines, and the next user
-starts while the last user's bank is scanned. A third user waits for a free
-bank.
+while the current group's candidates are in the engines. The next user is
+picked, lowest index first among those queued at that edge, once the last
+group read of the user before it has been issued and the next bank in turn
+is free. For 16-group users that is well before the previous user's report,
+not at its scan. A third user waits for a free bank.
 
 *(Release 1.1)* The scheduler also holds one rank limit for each score bank.
 It loads the limit from the user's captured parameters in the lookup that

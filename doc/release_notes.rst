@@ -809,6 +809,11 @@ Known limitations
   costs up to about 0.3 bit of score on badly conditioned rank-3 and rank-4
   candidates at high SINR, which can change the winner between close
   candidates.
+* **Small noise term.** Where n_s = s max(sigma^2, 1) is below 64 the
+  normalization can't scale up, and the pivots of weak rank-2 to rank-4
+  candidates are rounded by whole LSBs. Their scores can then be off by up
+  to about 0.8 bit at low SINR (model, section Accuracy), which can change
+  the winner for weak users.
 * **Size.** The block is about 1.8 times the planned 50,000 cells (88,675
   cells at the first synthesis, run 001), because each engine keeps about
   14 candidates in flight. Sign-off holds the synthesized netlist to 1.5

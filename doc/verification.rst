@@ -21,7 +21,7 @@ suites.
    * - ``model/tests``
      - Known answers for the reciprocal, log table, engine, codebook, Gram
        and projection, estimator and block rules, and an end-to-end SRS
-       case against a floating-point channel (39 tests)
+       case against a floating-point channel (40 tests)
    * - ``tests/unit/eng``
      - Engine results bit-exact at the 6-cycle rate and with gaps, fixed
        latency, order, noise 0, rank-deficient and full-scale inputs, and
@@ -103,11 +103,11 @@ which ``make max-rank-src`` makes from the patches in ``eco/``.
    * - Suite
      - Content
    * - ``model/tests``
-     - The 39 tests of release 1.0 and 26 for the rank limit: every limit
+     - The 40 tests of release 1.0 and 26 for the rank limit: every limit
        with each coherence capability, the best candidate above the limit,
        ties at and inside the boundary, ``MODE`` writes between runs and
        while queued, the read-back and strobes, the limit kept through an
-       AXI reset, and limit 0 equal to release 1.0 (65 tests)
+       AXI reset, and limit 0 equal to release 1.0 (66 tests)
    * - ``tests/unit/est``, ``sched``, ``top``
      - The unit tests of the units whose ports changed, with the limit
        captured and looked up in ``est`` and read back in ``top``
@@ -244,7 +244,7 @@ Release 2.3
 Release 2.3's RTL, model and testbench changes are patches on release
 1.1's copy (``make single-layer-src``); the bench patch was written from
 the specification by another author than the RTL patch. ``make
-single-layer-test`` runs the copy's model tests (82, among them
+single-layer-test`` runs the copy's model tests (83, among them
 ``test_single_layer.py``), the unit tests of ``est``, ``sched`` and
 ``top`` (the estimator's capture with the bit set, the register's reset
 and the edge at which a write lands) and the twelve bench runs, then the
@@ -292,4 +292,6 @@ Known weaknesses
 * The channel estimates are checked bit-exact, and against a
   floating-point channel only in the model's end-to-end test. The
   9-fraction-bit elimination factor costs up to about 0.3 bit on badly
-  conditioned rank-3 and rank-4 candidates at high SINR.
+  conditioned rank-3 and rank-4 candidates at high SINR, and with a noise
+  term n_s below 64 a weak rank-2 to rank-4 candidate can be off by up to
+  about 0.8 bit at low SINR (model, section Accuracy).
