@@ -636,7 +636,8 @@ include formal/formal.mk
 # the release 1.1 copy.
 SINGLE_LAYER ?= build/single_layer
 SINGLE_LAYER_SRC = $(SINGLE_LAYER)/src
-SINGLE_LAYER_PATCHES = $(wildcard eco/single_layer_*.patch)
+SINGLE_LAYER_PATCHES = eco/single_layer_model.patch eco/single_layer_rtl.patch eco/single_layer_tb.patch \
+  eco/status_busy_rtl.patch eco/status_busy_tb.patch
 SINGLE_LAYER_RTL = $(addprefix $(SINGLE_LAYER_SRC)/,$(RTL_FILES))
 
 single-layer-src: $(SINGLE_LAYER_SRC)/applied
@@ -700,6 +701,8 @@ single-layer-%: $(SINGLE_LAYER_SRC)/applied
 single-layer-mutants: $(SINGLE_LAYER_SRC)/applied
 	python3 scripts/max_rank_mutants.py --src $(SINGLE_LAYER_SRC) --patch eco/single_layer_rtl.patch \
 	  --runs single_layer axi workload --work $(SINGLE_LAYER)/mutants --jobs 4
+	python3 scripts/max_rank_mutants.py --src $(SINGLE_LAYER_SRC) --patch eco/status_busy_rtl.patch \
+	  --runs single_layer axi workload --work $(SINGLE_LAYER)/status_mutants --jobs 4
 
 .PHONY: single-layer-mutants
 

@@ -140,9 +140,10 @@ bench run also passed on the synthesized and the patched netlists from
 three random starts and from all ones.
 
 ``make max-rank-mutants`` (``scripts/max_rank_mutants.py``) makes 43
-mutants of the RTL lines that the release 1.1 patch adds, with eight
+mutants of the RTL lines that the release 1.1 patch adds, with nine
 operators (relational, constant, ``?:`` arms, slice, ``&&`` and ``||``,
-inverted condition, right side to 0, reset removed), and runs ``workload``,
+inverted condition, right side to 0, reset removed, unary ``|`` and ``&``
+exchanged; the last finds nothing in this patch), and runs ``workload``,
 ``axi``, ``rank_choice`` and ``rank_traffic`` on each. The bench kills 36.
 The seven survivors change no output:
 
@@ -262,8 +263,27 @@ runs, so release 1.1's ``rank_choice`` and ``rank_traffic`` are one run,
 ``rank``, in this copy. The new runs fail on the release 1.1 RTL and on a
 scratch RTL that captures the bit one edge late.
 
+Release 2.3 also takes ``STATUS`` bit 16 from the ``busy_users``
+register (``eco/status_busy_rtl.patch``). The bench patch
+``eco/status_busy_tb.patch`` was written from the specification by another
+author than the RTL patch. Every bench run of the release 2.3 copy checks
+bit 16 against bits [15:0] in each ``STATUS`` read that returns data, on
+RTL and on sign-off's netlists alike. The run ``single_layer`` ends with 24
+one-group occasions, one user each, every user and every coherence and
+``max_rank``, with ``STATUS`` read back to back from each port-3 eop until
+90 reads after the report (2,160 reads). The eop falls on and between
+``axi_clk`` edges, and the poll starts 0, 2 or 4 edges after it, so the
+address handshakes take every ``core_clk`` edge after the eop modulo 6.
+Without the RTL patch 4 of the 24 occasions read the user's bit without
+bit 16, each at the handshake 30 edges after the eop, and the scheduler's
+unit test, which compares ``status_busy`` with the OR of ``busy_users`` in
+every cycle, fails in 10 cycles; with it both pass.
+
 ``make single-layer-mutants`` makes 6 mutants of the RTL patch's lines
-and the runs ``single_layer``, ``axi`` and ``workload`` kill all 6. On
+and the runs ``single_layer``, ``axi`` and ``workload`` kill all 6. It
+makes one mutant of the ``STATUS`` patch, ``|busy_users`` to
+``&busy_users`` (the reduction operator of the mutant script), which
+``single_layer`` and ``axi`` kill. On
 ``signoff/tpmi_single_layer.toml`` (run 024) coverage was 99.18% of lines
 and 98.60% of branches, 27 of 30 mutants over all modules and 20 of 20 in
 control logic were caught (the three survivors of earlier releases,

@@ -53,7 +53,25 @@ patches, applied after release 1.1's to a copy of release 1.1's copy:
        the unit tests of the changed ports, and the design description's
        runs in ``build/single_layer/src``
 
-``make single-layer-src`` applies them in ``build/single_layer/src``, and
+Release 2.3 also takes ``STATUS`` bit 16 from the users in bits [15:0].
+Releases 1.0 to 2.2 keep their layouts and their fault, so the mend is two
+more patches, applied after the three above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Patch
+     - Content
+   * - ``status_busy_rtl.patch``
+     - ``status_busy`` as the OR of the scheduler's ``busy_users`` register
+   * - ``status_busy_tb.patch``
+     - The bench check of bit 16 against bits [15:0] in every ``STATUS``
+       read, one-group occasions with ``STATUS`` polled from each port-3
+       eop in the run ``single_layer``, and the scheduler unit test's
+       check of ``status_busy``
+
+``make single-layer-src`` applies all five in ``build/single_layer/src``, and
 ``make single-layer-test`` runs the copy's model, unit and bench tests.
 ``make single-layer-TARGET`` makes the metal-only change on the release
 2.2 layout, as the plan describes in its section Release 2.3.

@@ -32,6 +32,7 @@ OPERATORS = {
               "a bare signal operand of && or || negated",
     "zero": "the right side of a non-reset flop assignment replaced by '0",
     "reset": "a reset assignment removed",
+    "reduction": "a unary reduction | to &, & to |",
 }
 
 TOKEN = re.compile(r"\d+'[sS]?[bBoOdDhH][0-9a-fA-F_xXzZ]+|'[01xXzZ]|[A-Za-z_]\w*|\d+"
@@ -313,6 +314,13 @@ def line_mutants(entry, lines, file_text):
         neighbours = code[max(0, match.start() - 2):match.start()] + code[match.end():match.end() + 2]
         if "&&" in neighbours or "||" in neighbours:
             add("invert", match.start(1), match.end(1), f"!{match.group(1)}")
+
+    # reduction operators exchanged
+    if assignment:
+        for match in re.finditer(r"(?:^|(?<=[=(,{?:!~]))\s*([|&])(?=\s*[A-Za-z_(])", assignment.group("value")):
+            if match.group(0).strip() and not match.group(0).lstrip().startswith(("||", "&&")):
+                start = value_start + match.start(1)
+                add("reduction", start, start + 1, "&" if match.group(1) == "|" else "|")
 
     # flop input tied to zero
     if assignment and assignment.group("kind") == "<=" and not continuous:
