@@ -1058,12 +1058,12 @@ Release 2.3
 -----------
 
 Release 2.3 is release 2.2 with ``CTRL[4]`` ``single_layer`` (the
-specification, section Register map), made in metal alone on the release
-2.2 layout. For the SoC it is release 2.2: the LEF abstract
+specification, section Register map) and ``STATUS`` bit 16 taken from the
+users in bits [15:0], made in metal alone on the release 2.2 layout. For the SoC it is release 2.2: the LEF abstract
 ``views/release_2_3/tpmi.lef`` is release 2.0's byte for byte, and the
 pins, clocks (833.3 and 1,666.6 ps, 5.0 ns in shift), scan chains and
 their order, report word and report chain are those of release 2.2. The
-base masks are release 2.2's; only the signal wiring of 22 nets on M1 to
+base masks are release 2.2's; only the signal wiring of 56 nets on M1 to
 M7 and V1 to V6 changes. The timing views ``views/release_2_3/tpmi_ss.lib``,
 ``tpmi_tt.lib`` and ``tpmi_ff.lib`` are new, since the read data and the
 paths into the estimator's shape stage changed. The used spare flop stays
@@ -1081,17 +1081,27 @@ each user its own ``MODE(u).max_rank`` again from its next port-0 sop.
 ``axi_rst_n`` clears the bit; ``core_rst_n`` leaves it. Pace, report
 latency and the report word are those of release 2.2.
 
+``STATUS`` bit 16 is 1 in every read that shows a user in bits [15:0], so
+software can poll it alone. In releases 1.0 to 2.2 a read in the cycle
+after an occasion completes can show the user without bit 16 (release
+notes, known limitations of release 1.0); software for those releases
+tests bits [15:0].
+
 Spares used and left
 ~~~~~~~~~~~~~~~~~~~~
 
-Eight spares are in use; ``views/release_2_3/spares.txt`` lists them at
+23 spares are in use; ``views/release_2_3/spares.txt`` lists them at
 its end, each with the net it drives:
 
 * ``spare_c02``: the flop ``dff0`` (the register bit), ``inv0``, ``ao0``,
   ``ao1``, ``ao2`` and ``nor0``;
-* ``spare_c03``: ``nand0`` and ``ao0``.
+* ``spare_c03``: ``nand0`` and ``ao0``;
+* ``spare_c27``: ``nand0`` to ``nand3``, ``aoi0``, ``aoi1``, ``oai0``,
+  ``oai1``, ``nor0`` to ``nor3`` and ``ao0`` to ``ao2`` (``STATUS`` bit
+  16).
 
-1,976 spares are left. Cluster 02 has one spare flop (``dff1``) left on
+1,961 spares are left. Cluster 27, beside the scheduler, keeps its two
+flops, six inverters, two XOR2, ``ao3``, its BUFx4s and its hold buffers. Cluster 02 has one spare flop (``dff1``) left on
 the register block's write gate, and cluster 01 two; a next register bit
 of the block takes those. Clusters 02 and 03 keep their hold buffers and
 BUFx4s. A next change follows the steps of release 2.2 above, on the

@@ -1185,8 +1185,11 @@ Release 2.3
 
 Release 2.3 adds ``CTRL[4]`` ``single_layer`` (the specification, section
 Register map), which limits every occasion to rank 1 with one register
-write, for a carrier whose receiver has dropped to one layer per user. It
-is made as a metal-only change on the release 2.2 layout: the same cells
+write, for a carrier whose receiver has dropped to one layer per user, and
+takes ``STATUS`` bit 16 from the same register as bits [15:0]. Releases 1.0
+to 2.2 take bit 16 from the scheduler's two score banks alone, so for one
+cycle after a user is queued, before it is given a bank, a read can show
+the user's bit without bit 16. Release 2.3 is made as a metal-only change on the release 2.2 layout: the same cells
 in the same places, fill, power grid, pins and LEF; only signal wiring
 changes, and every cell that the change uses is a spare of release 2.2.
 The RTL, model and testbench changes are patches in ``eco/`` applied after
@@ -1208,6 +1211,10 @@ The change in RTL
   2-bit selection by the sop's user in the shape stage, before the table
   holds it per user, so the bit is sampled at the port-0 sop like
   ``MODE(u)`` and nowhere else (review finding H2).
+* ``tpmi_sched``: ``status_busy`` is the OR of the ``busy_users``
+  register, no longer a register of its own loaded from the banks, so the
+  counters' ``STATUS`` register takes bit 16 and bits [15:0] from one
+  source at every edge (``eco/status_busy_rtl.patch``).
 
 Connection points
 ~~~~~~~~~~~~~~~~~
@@ -1257,6 +1264,14 @@ layout is not release 2.2's.
      - ``net6497``
      - The selection of ``max_rank[user][1]`` after its two hold buffers,
        at the data input of ``u_shape.max_rank[1]``
+   * - busy users, inverted
+     - ``_001535_`` to ``_001550_``
+     - QN of ``u_sched.busy_users[0]`` to ``[15]``, each read by the data
+       gates of ``STATUS`` bit u and of the estimator's copy
+   * - bank busy, inverted
+     - ``_006950_``
+     - QN of ``u_sched.status_busy`` at input A of ``_122666_``, the NOR
+       with the counters' reset that loads ``STATUS`` bit 16
 
 The shape registers load under their unit's clock gate, so the capture's
 load multiplexer is the gate's enable and the two data inputs carry the
@@ -1265,11 +1280,13 @@ selection itself: the gate at use goes on those two nets.
 Spares used
 ~~~~~~~~~~~
 
-Eight cells from two clusters, of 1,984. The register bit takes a flop of
+23 cells from three clusters, of 1,984. The register bit takes a flop of
 ``spare_c02`` (over the register block, clocked by its write gate, 21.7 um
 from the shape registers); the gate at use takes ``spare_c03`` (over the
 estimator, about 10 um from the shape registers), as the plan's section on
-spare clusters gives.
+spare clusters gives. The OR of the busy users takes 15 gates of
+``spare_c27``, whose corner lies within 4 um of the 16 ``busy_users``
+registers and 3 um of ``_122666_``.
 
 .. list-table::
    :header-rows: 1
@@ -1305,11 +1322,25 @@ spare clusters gives.
    * - ``spare_c03_ao0``
      - AO22x1
      - ``limit[1] & ~single_layer`` as AND of the selection and QN
+   * - ``spare_c27_nand0`` to ``nand3``, ``aoi0``, ``aoi1``, ``oai0``,
+       ``oai1``
+     - NAND2x1, AOI22x1, OAI22x1
+     - First level, eight NAND2s of two busy users' QN each, so each
+       output is the OR of two users. An AOI22 is a NAND2 with B1 on the
+       low tie, an OAI22 one with A2 and B2 on it.
+   * - ``spare_c27_nor0`` to ``nor3``
+     - NOR2x1
+     - Second level: none of four users busy
+   * - ``spare_c27_ao0`` to ``ao2``
+     - AO22x1
+     - AND2s with B1 on the low tie: none of eight, then none of the 16,
+       into ``_122666_/A``
 
 Every other input of the used cells stays on its tie net. The inverter
-``_154284_`` keeps its place and drives nothing. 1,976 spares stay unused:
-the spare list of release 2.3 (``views/release_2_3/spares.txt``) names the
-eight in use.
+``_154284_`` keeps its place and drives nothing, and ``u_sched.status_busy``
+keeps its place and its data logic and drives only its scan successor.
+1,961 spares stay unused: the spare list of release 2.3
+(``views/release_2_3/spares.txt``) names the 23 in use.
 
 New timing paths
 ~~~~~~~~~~~~~~~~
@@ -1379,6 +1410,40 @@ path with two more loads on QN. The open timer passes no clock through a
 clock gate whose test enable is held at 1, so ``make new-paths`` reads no
 clock arrival in shift mode, and sign-off alone times that mode.
 
+For ``STATUS`` bit 16 the new paths run from the 16 ``busy_users``
+registers through four gate levels to ``STATUS`` bit 16, both on
+``core_clk``, and the 16 QN nets each gain one load. Read on the release
+2.2 database in the same way (slacks in ps, func mode):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Path
+     - hold SS
+     - hold FF
+     - setup SS
+     - setup FF
+   * - from ``busy_users``, every end
+     - +50.8
+     - +18.2
+     - +634.2
+     - +719.1
+   * - into ``STATUS`` bit 16
+     - +71.4
+     - +32.3
+     - +585.3
+     - +683.0
+
+The least hold from the busy-user registers is that of their own scan hop
+at SS and of the estimator's copy at FF, which a further load on QN only
+delays. The clock of ``STATUS`` bit 16 arrives within 2.3 ps of the
+busy-user registers' at SS (234.4 to 250.3 ps) and FF (136.6 to 144.7 ps),
+so the new paths, four gates longer than the release 2.2 path from
+``u_sched.status_busy``, hold at least as well, and the 500 ps of setup
+slack covers the four gates and their wire. No hold buffer is
+needed. In shift mode ``scan_en`` selects every scan input.
+
 The slacks of the new paths on the release 2.3 layout are in the run
 record of release 2.3 (section Targets of the README names it).
 
@@ -1406,9 +1471,11 @@ The detailed router moves the wires of other nets to make way and touched
 3,224 nets when it was simply run again after the edit. The ECO script
 therefore holds every other net as a special net while it routes, which
 the router leaves as it stands, and lets them go afterwards; a check of
-the whole layout then finds no marker and no open. Only the 22 nets whose
+the whole layout then finds no marker and no open. Only the 56 nets whose
 pins the change rewires are routed again, which bounds sign-off's
-``nets_rerouted`` figure at 22.
+``nets_rerouted`` figure at 56: 22 for ``single_layer`` and 34 for
+``STATUS`` bit 16 (the 16 busy-user nets, 15 new nets, ``_006950_`` and
+the two tie nets of ``spare_c27``).
 
 Unit interfaces
 ---------------

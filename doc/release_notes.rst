@@ -6,12 +6,15 @@ Release 2.3
 
 Release 2.3 adds ``CTRL[4]`` ``single_layer`` to release 2.2: while it is
 1, every occasion whose port-0 sop is captured reports rank 1, with one
-register write (the specification, section Register map). It is a
-metal-only change on the release 2.2 layout: the same cells in the same
-places, the same fill, power grid, pins and LEF; only the signal wiring of
-22 nets on M1 to M7 changes, and the eight cells it uses are spares of
-release 2.2 (a flop, an inverter, three AO22, a NOR2 in cluster 02; a
-NAND2 and an AO22 in cluster 03). The RTL, model and testbench changes are
+register write (the specification, section Register map). It also mends
+``STATUS`` bit 16, which now shows in every read exactly when bits [15:0]
+show a user (the fault of releases 1.0 to 2.2 in the known limitations of
+release 1.0). It is a metal-only change on the release 2.2 layout: the
+same cells in the same places, the same fill, power grid, pins and LEF;
+only the signal wiring of 56 nets on M1 to M7 changes, and the 23 cells it
+uses are spares of release 2.2 (a flop, an inverter, three AO22, a NOR2 in
+cluster 02; a NAND2 and an AO22 in cluster 03; four NAND2, two AOI22, two
+OAI22, four NOR2 and three AO22 in cluster 27). The RTL, model and testbench changes are
 patches in ``eco/`` on release 1.1's copy of the sources. Releases 1.0 to
 2.2 stay as they are. Pace, report latency and report word are release
 2.2's (215, 3,280 and 3,524 cycles).
@@ -826,6 +829,14 @@ Known limitations
 * **Setup out of the macros.** The flow guards setup into the macros
   against hold padding, but nothing holds the paths from the macro outputs
   to a figure. They have over 650 ps of slack at SS.
+* **STATUS bit 16 one cycle late.** ``STATUS`` bit 16 is taken from the
+  scheduler's two score banks, not from the users in bits [15:0]. In the
+  cycle after an occasion completes, before the user is given a bank, a
+  read whose address handshake falls at that ``core_clk`` edge returns the
+  user's bit without bit 16 (for example ``0x00000400`` for user 10), so
+  software that polls bit 16 alone can read idle while a user is queued.
+  Test bits [15:0] instead. Releases 1.0 to 2.2 carry this fault, and
+  release 2.3 mends it.
 * **Verification.** The verification page lists the known weaknesses.
   Reports carry only the winning candidate, so an error in a losing score
   is seen only where a test channel moves the winner. The testbench misses

@@ -22,8 +22,9 @@ METAL_ECO_HELD = release-2.3
 # with the clock pins whose arrivals they compare
 NEW_PATHS_START = flow/single_layer_paths_start.txt
 NEW_PATHS = flow/single_layer_paths.txt
-NEW_PATHS_CLOCKS = u_regs.carrier[1]$$_SDFFE_PP0P_/CLK spare_c02_dff0/CLK u_est.u_shape.max_rank[0]$$_DFFE_PP_/CLK u_regs.s_axi_rdata[4]$$_DFFE_PP_/CLK
+NEW_PATHS_CLOCKS = u_regs.carrier[1]$$_SDFFE_PP0P_/CLK spare_c02_dff0/CLK u_est.u_shape.max_rank[0]$$_DFFE_PP_/CLK u_regs.s_axi_rdata[4]$$_DFFE_PP_/CLK \
+  u_sched.busy_users[0]$$_SDFF_PP0_/CLK u_counters.status[16]$$_SDFF_PP0_/CLK
 
 # The layout picture marks the spares in use, framed by cluster
-PICTURE_ARGS = --mark '^(spare_c0[23])_(?:(?<=c02_)(?:dff0|inv0|ao[012]|nor0)|(?<=c03_)(?:nand0|ao0))$$' \
+PICTURE_ARGS = --mark '^(spare_c(?:0[23]|27))_(?:(?<=c02_)(?:dff0|inv0|ao[012]|nor0)|(?<=c03_)(?:nand0|ao0)|(?<=c27_)(?:nand[0-3]|aoi[01]|oai[01]|nor[0-3]|ao[012]))$$' \
   --mark-label 'spares in use'

@@ -1,8 +1,8 @@
-# Release 2.3: CTRL.single_layer as a metal-only change on the release 2.2
-# layout. Every cell that the change uses is a spare of release 2.2; no
-# cell is added, removed, moved or resized, and fill stays. Only the nets
-# whose pins change are routed again, on the layers that the settings give
-# (M1 to M7).
+# Release 2.3: CTRL.single_layer and STATUS bit 16 taken from the busy
+# users, as a metal-only change on the release 2.2 layout. Every cell that
+# the change uses is a spare of release 2.2; no cell is added, removed,
+# moved or resized, and fill stays. Only the nets whose pins change are
+# routed again, on the layers that the settings give (M1 to M7).
 
 source flow/common.tcl
 read_platform
@@ -26,6 +26,16 @@ set read_or spare_c02_ao2
 set limit_0_gate spare_c03_nand0
 set limit_1_gate spare_c03_ao0
 
+# STATUS bit 16 as the OR of the busy users: the AND of the 16 busy-user
+# registers' complements, from the cluster beside them. Four NAND2 and, with
+# a pair taken to the low tie, two AOI22 and two OAI22 make the first level
+# of NAND2s, the NOR2s the second, and AO22s with a pair taken to the low
+# tie the AND2s of the last two.
+set busy_nand [list spare_c27_nand0 spare_c27_nand1 spare_c27_nand2 spare_c27_nand3 \
+  spare_c27_aoi0 spare_c27_aoi1 spare_c27_oai0 spare_c27_oai1]
+set busy_nor [list spare_c27_nor0 spare_c27_nor1 spare_c27_nor2 spare_c27_nor3]
+set busy_and [list spare_c27_ao0 spare_c27_ao1 spare_c27_ao2]
+
 # Connection points in the release 2.2 layout, each with the pin that
 # shows what it is. The reset and write-select terms are the inputs of the
 # data logic of CTRL.carrier[1], downstream of their hold repair; the data
@@ -41,7 +51,14 @@ set points [dict create \
   read_4      [list _089506_  u_regs.s_axi_rdata\[4\]\$_DFFE_PP_/D] \
   limit_0_n   [list _089367_  _154284_/A] \
   limit_1     [list net6497   u_est.u_shape.max_rank\[1\]\$_DFFE_PP_/D] \
+  scorer_busy [list _006950_  _122666_/A] \
 ]
+
+# The status register's data gate, NOR(~busy, reset): its input A leaves
+# the scheduler's bank-busy register for the AND of the busy users'
+# complements
+set status_gate _122666_
+set status_flop u_counters.status\[16\]\$_SDFF_PP0_
 
 proc fail {text} {
   error "single layer eco: $text"
@@ -78,9 +95,24 @@ dict for {name point} $points {
   puts "single layer eco: $name is $net_name, on $witness"
 }
 
+# The status gate must drive the status register's data input, and each
+# busy user's complement leaves its register's QN
+if {[[[iterm_of $status_gate/Y] getNet] getName] ne [[[iterm_of $status_flop/D] getNet] getName]} {
+  fail "$status_gate does not drive $status_flop/D"
+}
+set busy_n {}
+for {set user 0} {$user < 16} {incr user} {
+  set net [[iterm_of u_sched.busy_users\[$user\]\$_SDFF_PP0_/QN] getNet]
+  if {$net eq "NULL"} {
+    fail "busy user $user drives nothing"
+  }
+  lappend busy_n $net
+}
+
 # The used spares must still be spares: inputs on their cluster's tie nets
 # and outputs open
-set used [list $flop $value_inv $load_mux $reset_and $read_select $read_or $limit_0_gate $limit_1_gate]
+set used [list $flop $value_inv $load_mux $reset_and $read_select $read_or $limit_0_gate $limit_1_gate \
+  {*}$busy_nand {*}$busy_nor {*}$busy_and]
 foreach name $used {
   regexp {^(spare_c[0-9]+)_} $name -> cluster
   foreach iterm [[inst_of $name] getITerms] {
@@ -201,6 +233,55 @@ connect $limit_1_gate/B2 $q_n
 connect $limit_1_gate/Y $limit_1
 connect u_est.u_shape.max_rank\[1\]\$_DFFE_PP_/D $limit_1
 
+# STATUS bit 16: the AND of the 16 complements, in a tree of 2-input
+# gates, then NOR(~any, reset) at the status register. An AOI22 or OAI22 is
+# a NAND2 with one input of each unused term on the low tie, an AO22 an
+# AND2 with its second term's B1 on it.
+set tie_lo [[ord::get_db_block] findNet spare_c27_lo]
+set level {}
+foreach gate $busy_nand {a b} $busy_n {
+  set out [new_net u_sched.busy_or_[llength $level]]
+  switch -glob $gate {
+    *nand* {
+      connect $gate/A $a
+      connect $gate/B $b
+    }
+    *aoi* {
+      connect $gate/A1 $a
+      connect $gate/A2 $b
+      connect $gate/B1 $tie_lo
+    }
+    *oai* {
+      connect $gate/A1 $a
+      connect $gate/A2 $tie_lo
+      connect $gate/B1 $b
+      connect $gate/B2 $tie_lo
+    }
+  }
+  connect $gate/Y $out
+  lappend level $out
+}
+set next_level {}
+foreach gate $busy_nor {a b} $level {
+  set out [new_net u_sched.busy_none_[llength $next_level]]
+  connect $gate/A $a
+  connect $gate/B $b
+  connect $gate/Y $out
+  lappend next_level $out
+}
+set level $next_level
+foreach gate $busy_and name {u_sched.busy_none_lo u_sched.busy_none_hi u_sched.busy_none} {
+  set out [new_net $name]
+  lassign $level a b
+  set level [lrange $level 2 end]
+  connect $gate/A1 $a
+  connect $gate/A2 $b
+  connect $gate/B1 $tie_lo
+  connect $gate/Y $out
+  lappend level $out
+}
+connect $status_gate/A [lindex $level 0]
+
 foreach name $used {
   [inst_of $name] setDoNotTouch 1
 }
@@ -208,10 +289,16 @@ foreach net [lsort -unique $kept] {
   $net setDoNotTouch 1
 }
 
-# The inverter that drove limit[0] now drives nothing
+# The inverter that drove limit[0] now drives nothing, and the bank-busy
+# register only its scan successor
 set dropped [[iterm_of _154284_/Y] getNet]
 if {[llength [$dropped getITerms]] != 1} {
   fail "[$dropped getName] still has loads"
+}
+foreach iterm [[dict get $nets scorer_busy] getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+    fail "[[dict get $nets scorer_busy] getName] still drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
 }
 
 # Route the changed nets again, and only them. The router moves wires of
@@ -265,6 +352,10 @@ foreach {name use} [list $flop "holds u_regs.single_layer, QN its complement" \
     $read_or "drives u_regs.read_value_4" $limit_0_gate "drives u_est.u_shape.limit_0" \
     $limit_1_gate "drives u_est.u_shape.limit_1"] {
   puts $file "# used $name [[[inst_of $name] getMaster] getName] $use"
+}
+foreach name [list {*}$busy_nand {*}$busy_nor {*}$busy_and] {
+  set out [[iterm_of $name/Y] getNet]
+  puts $file "# used $name [[[inst_of $name] getMaster] getName] drives [$out getName]"
 }
 close $file
 write_verilog -remove_cells [list $::env(TAP_CELL_NAME) FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL] $::env(BUILD_DIR)/8_final.v

@@ -1,7 +1,8 @@
 # Setup and hold of named paths at one corner in one mode, from a routed
 # layout and its parasitics. Each line of the path list names a path and its
 # ends: NAME -from PINS | -through NETS | -to PINS, with pins and nets
-# as instance/pin and net names of the layout. The clock pins listed in
+# as instance/pin and net names of the layout (a pin name with * takes
+# every pin that it matches). The clock pins listed in
 # CLOCK_PINS get their arrivals.
 
 set corner $::env(CORNER)
@@ -26,10 +27,10 @@ proc objects {kind names} {
     } else {
       set object [get_pins -quiet $name]
     }
-    if {[llength $object] != 1} {
+    if {![llength $object] || ([llength $object] != 1 && ![string match {*\**} $name])} {
       error "new paths: no $kind $name"
     }
-    lappend found $object
+    lappend found {*}$object
   }
   return $found
 }

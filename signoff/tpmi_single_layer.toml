@@ -1,7 +1,7 @@
 include = "signoff/tpmi_single_layer.limits.toml"
 design = "build/single_layer/design.json"
 
-# Release 2.3 is release 2.2 with CTRL.single_layer made in metal alone, from spares of its base layers
+# Release 2.3 is release 2.2 with CTRL.single_layer and STATUS bit 16 from the busy users made in metal alone, from spares of its base layers
 [files]
 synth = "build/single_layer/1_synth/tpmi.v"
 def = "build/single_layer/8_final.def"
@@ -80,10 +80,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Only the 22 nets whose pins the change rewires are routed again
+# Only the 56 nets whose pins the change rewires are routed again
 [[goal]]
 figure = "nets_rerouted"
-max = 22
+max = 56
 
 # Report latency of a 16-group user scored on an idle block, as the plan bounds it
 [[goal]]
