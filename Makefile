@@ -744,3 +744,25 @@ new-paths:
 	exit $$status
 
 .PHONY: new-paths
+
+# Setup and hold of the paths between the two clocks at SS and FF in func
+# mode, read in each release's own sign-off timing sessions, six at a time.
+# SIGNOFF_OUT holds the sign-off folders; each session runs as sign-off
+# wrote it and rewrites its own reports.
+SIGNOFF_OUT ?= build/signoff
+CROSS_CLOCK_CONFIGS ?= tpmi tpmi_max_rank tpmi_dense tpmi_fast tpmi_spare tpmi_single_layer
+cross-clock-slack:
+	@status=0; \
+	for config in $(CROSS_CLOCK_CONFIGS); do for corner in SS FF; do \
+	  [ -f $(SIGNOFF_OUT)/$$config/timing/func/$$corner/sta.tcl ] && echo $$config $$corner; \
+	done; done | xargs -r -P 6 -n 2 sh -c 'cd $(SIGNOFF_OUT)/$$0/timing/func/$$1 && \
+	  STA_SCRIPT=$$PWD/sta.tcl LABEL=$$0-$$1 $(OPENROAD) -no_splash -no_init -threads 1 -exit $(CURDIR)/scripts/cross_clock_slack.tcl \
+	  > cross_clock.log 2>&1' || status=1; \
+	for config in $(CROSS_CLOCK_CONFIGS); do for corner in SS FF; do \
+	  log=$(SIGNOFF_OUT)/$$config/timing/func/$$corner/cross_clock.log; \
+	  grep -h '^cross clock:' $$log 2>/dev/null; \
+	  grep -q '^cross clock: .* 4 of 4 checks read' $$log 2>/dev/null || { echo "cross-clock-slack: FAIL $$log is missing or incomplete"; status=1; }; \
+	done; done; \
+	exit $$status
+
+.PHONY: cross-clock-slack

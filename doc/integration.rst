@@ -362,8 +362,83 @@ arrivals in run 013 were:
      - 160.0 ps
 
 Drive both clock pins of a copy with the same delay from the common source.
-Skew between the two pins adds directly to the paths between the clocks,
-which the Liberty views time.
+The paths between the two clocks are timed only inside the block, with both
+clocks at their pins at the same instant: in every committed Liberty view
+the pins ``core_clk`` and ``axi_clk`` carry only pulse-width, period and
+clock-tree-path arcs, each related to its own clock, and no arc relates the
+two. SoC timing with the views therefore can't see skew between the two
+pins of a copy, and the SoC must hold it within the bounds below.
+
+Paths launched by ``axi_clk`` end at 1,727 registers and pins on
+``core_clk`` (1,693 in release 1.0), and paths launched by ``core_clk`` at
+65 on ``axi_clk``. ``make cross-clock-slack`` read their worst slack in
+func mode in each release's sign-off timing sessions, after the 30 ps setup
+and 10 ps hold uncertainty of the constraints. A ``core_clk`` pin that
+lags the ``axi_clk`` pin takes its lag from the hold slack into
+``core_clk`` and from the setup slack into ``axi_clk``, and an ``axi_clk``
+pin that lags takes it from the other two:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - Release
+     - Setup into ``core_clk``, SS / FF
+     - Hold into ``core_clk``, SS / FF
+     - Setup into ``axi_clk``, SS / FF
+     - Hold into ``axi_clk``, SS / FF
+     - ``core_clk`` may lag by
+     - ``axi_clk`` may lag by
+   * - 1.0
+     - 275.2 / 589.2
+     - 21.6 / 1.2
+     - 784.0 / 867.9
+     - 17.7 / 9.8
+     - 1.2
+     - 9.8
+   * - 1.1
+     - 258.7 / 580.3
+     - 23.7 / 2.6
+     - 784.3 / 868.0
+     - 17.8 / 9.8
+     - 2.6
+     - 9.8
+   * - 2.0
+     - 270.5 / 589.1
+     - 66.1 / 26.4
+     - 773.7 / 871.4
+     - 33.1 / 7.7
+     - 26.4
+     - 7.7
+   * - 2.1
+     - 212.9 / 477.1
+     - 36.7 / 4.3
+     - 610.1 / 695.8
+     - 27.4 / 10.0
+     - 4.3
+     - 10.0
+   * - 2.2
+     - 172.4 / 451.2
+     - 38.7 / 14.2
+     - 597.2 / 699.1
+     - 32.4 / 5.9
+     - 14.2
+     - 5.9
+   * - 2.3
+     - 171.1 / 450.6
+     - 38.9 / 14.4
+     - 597.7 / 699.3
+     - 32.1 / 5.6
+     - 14.4
+     - 5.6
+
+Slacks and bounds in ps. Every bound is set by hold at FF: into
+``core_clk`` from the ``axi_clk`` registers (``noise``, ``max_rank`` and
+``CLEAR``), and into ``axi_clk`` from the counters and ``STATUS`` into
+their AXI-side views. The setup bounds lie far above them. Release 1.0
+and 1.1 copies therefore need both pins within 1.2 and 2.6 ps of each
+other with ``core_clk`` the later, and every release within 5.6 to 10.0 ps
+with ``axi_clk`` the later.
 
 Resets
 ------
@@ -770,8 +845,9 @@ run 017, over all 22,815 sinks, the 8 macro clock pins included:
 Sign-off's mean arrivals in run 017 were 251.1, 184.6 and 148.9 ps for
 ``core_clk`` and 280.3, 204.6 and 162.0 ps for ``axi_clk`` at SS, TT and
 FF. ``axi_clk`` now arrives up to 29 ps after ``core_clk`` (8 ps in
-release 1.0); the Liberty views time the paths between the clocks with
-it.
+release 1.0) inside the block, where sign-off times the paths between the
+clocks with it; section Clocks gives the skew that the SoC may leave
+between the two pins.
 
 The timing views are ``views/release_2_0/tpmi_ss.lib``, ``tpmi_tt.lib`` and
 ``tpmi_ff.lib``. ``make dense-own-checks`` found all 1,527 boundary arcs of
@@ -844,8 +920,9 @@ The earliest sink at every corner is one reset tap flop
 (``u_eng[0].u_eng.rst_tap``, 207.7 ps at SS). Sign-off's mean arrivals in
 run 020 were 228.4, 170.9 and 140.7 ps for ``core_clk`` and 211.5, 159.1
 and 130.5 ps for ``axi_clk`` at SS, TT and FF, so ``axi_clk`` now arrives
-up to 17 ps before ``core_clk``; the Liberty views time the paths between
-the clocks with it.
+up to 17 ps before ``core_clk`` inside the block, where sign-off times the
+paths between the clocks with it; section Clocks gives the skew that the
+SoC may leave between the two pins.
 
 The timing views are ``views/release_2_1/tpmi_ss.lib``, ``tpmi_tt.lib``
 and ``tpmi_ff.lib``, written at 833.3 ps. ``make fast-own-checks`` found
