@@ -38,9 +38,9 @@ used and those left. Corners, modes and limits are release 2.2's.
 
 Known limitations of release 2.3, beside those of release 2.2:
 
-* **Not yet released.** Its whole sign-off and ``--release`` (run 024)
-  printed SIGNOFF PASS and every own check passed, but the release run from a fresh clone has
-  not been made, so its layout hash is not yet recorded.
+* **Not yet released.** Its whole sign-off and ``--release`` (run 025)
+  printed SIGNOFF PASS and every own check passed, but the release run from
+  a fresh clone has not been made, so its layout hash is not yet recorded.
 * **New scan patterns.** The used spare flop stays on its chain, but what
   it captures now comes from the new logic.
 * **Fewer spares for the register block.** Three spare flops on the
@@ -50,12 +50,13 @@ Known limitations of release 2.3, beside those of release 2.2:
 Targets
 ~~~~~~~
 
-From run 024 (``runs/024_single_layer_signoff.rst``): every figure of the
+From run 025 (``runs/025_status_busy_signoff.rst``): every figure of the
 release 2.2 table stands unchanged (setup +17.9 ps at SS, hold +1.1 ps at
 FF, macro-input hold +7.6 ps, insertion 276.3 ps and skew 38.6 ps at SS,
 SLVT 9.6%, 62.10 mW at TT, idle 3.5%, IR 2.14% and 2.03%), and sign-off's
-``[frozen]`` table reads 0 cells added, removed, resized or moved and 22
-nets rerouted. The README gives the table.
+``[frozen]`` table reads 0 cells added, removed, resized or moved and 56
+nets rerouted. The README gives the table. Run 024 signed off the
+``single_layer`` change alone, with 22 nets rerouted.
 
 Release 2.2
 -----------

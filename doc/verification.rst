@@ -284,7 +284,7 @@ and the runs ``single_layer``, ``axi`` and ``workload`` kill all 6. It
 makes one mutant of the ``STATUS`` patch, ``|busy_users`` to
 ``&busy_users`` (the reduction operator of the mutant script), which
 ``single_layer`` and ``axi`` kill. On
-``signoff/tpmi_single_layer.toml`` (run 024) coverage was 99.18% of lines
+``signoff/tpmi_single_layer.toml`` (run 025) coverage was 99.18% of lines
 and 98.60% of branches, 27 of 30 mutants over all modules and 20 of 20 in
 control logic were caught (the three survivors of earlier releases,
 proved by ``make mutant-proofs``), every bench run passed on the

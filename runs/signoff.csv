@@ -89,11 +89,11 @@ tpmi_single_layer,excepted_endpoints,0
 tpmi_single_layer,exceptions,2
 tpmi_single_layer,hold_slack_ns,0.001117
 tpmi_single_layer,period_ns,0.8333
-tpmi_single_layer,power_mw,62.1017
+tpmi_single_layer,power_mw,62.1018
 tpmi_single_layer,setup_slack_ns,0.017947
-tpmi_single_layer,synth_cells,90518
+tpmi_single_layer,synth_cells,90492
 tpmi_single_layer,timed_endpoints,101946
-tpmi_single_layer,wire_length_um,559837
+tpmi_single_layer,wire_length_um,559865
 tpmi_spare,bench_group_cycles,215
 tpmi_spare,bench_idle_end_ns,18520
 tpmi_spare,bench_idle_start_ns,16018
