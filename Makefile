@@ -709,7 +709,9 @@ single-layer-mutants: $(SINGLE_LAYER_SRC)/applied
 # The layouts of the six releases, each release's stages in one make of its
 # own, so that two releases build side by side and no two makes share a
 # build folder. It stands after the release folders' definitions, which its
-# prerequisites name. Release 2.3 starts from release 2.2's layout.
+# prerequisites name. Release 2.3 starts from release 2.2's layout; its
+# own RTL is synthesized too, since sign-off's size, equivalence and
+# gate-level simulation read that netlist.
 signoff-layouts: $(BUILD)/8_final.gds views max-rank signoff-layout-dense signoff-layout-fast \
   signoff-layout-spare signoff-layout-single-layer
 
@@ -720,7 +722,7 @@ signoff-layout-fast: $(MAX_RANK_SRC)/applied
 signoff-layout-spare: $(MAX_RANK_SRC)/applied
 	@$(MAKE) --no-print-directory $(SPARE_VARS) gds views grade-design
 signoff-layout-single-layer: signoff-layout-spare $(SINGLE_LAYER_SRC)/applied
-	@$(MAKE) --no-print-directory $(SINGLE_LAYER_VARS) gds views
+	@$(MAKE) --no-print-directory $(SINGLE_LAYER_VARS) synth gds views
 
 .PHONY: signoff-layouts signoff-layout-dense signoff-layout-fast signoff-layout-spare signoff-layout-single-layer
 
