@@ -24,3 +24,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
 023_release_2_2,2026-12-22,fff7091,sign-off,0.0179,0.000,0.0011,2,0,16833,98746,release run from a fresh clone and an empty build on a new machine: one make signoff rebuilt releases 1.0 and 1.1 and 2.0 and 2.1 byte for byte and held the 2.1 and 2.2 LEF to release 2.0's and printed SIGNOFF PASS for all five releases with every own check passing on each layout; then signoff --release of 2.2 printed SIGNOFF PASS; layout equal to run 022
 024_single_layer_signoff,2026-12-22,341df2e,sign-off,0.0179,0.000,0.0011,0,0,16833,98746,release 2.3: CTRL.single_layer as a metal-only change on the release 2.2 layout from 8 spares; only the 22 changed nets routed again with every other net held as a special net (3224 nets changed without that); frozen 0 cells added/removed/resized/moved and 22 nets rerouted; first run failed the 12-run bench limit (15 runs) and the second with --record was SIGNOFF PASS with 30 checks passed and every own check passing incl. supply-wiring comparison and GDS XOR; --release SIGNOFF PASS with 31; figures equal to release 2.2; eqcheck of the changed layout inconclusive
 025_status_busy_signoff,2026-12-23,8c399bf,sign-off,0.0179,0.000,0.0011,0,0,16833,98746,release 2.3 with STATUS bit 16 taken from the busy users: the mend added to the metal-only change on release 2.2 as an AND tree of 15 spares of cluster 27 into the status gate; 56 nets routed again with every other net held and no router marker; frozen 0 cells added/removed/resized/moved and 56 nets rerouted; --record SIGNOFF PASS with 30 checks and every own check passing and --release SIGNOFF PASS with 31; new paths +534.3 ps setup SS and +74.6 ps hold FF; bench check of bit 16 fails 4 of 24 polled occasions without the RTL patch; six layouts built two at a time in 16.5 min with releases 1.0 to 2.2 on their recorded hashes
+026_signoff_fresh_clone,2026-12-24,b9c1dd1,sign-off,0.0179,0.000,0.0011,0,0,16833,98746,make signoff from a fresh clone and an empty build on a new machine with its layout stage now also synthesizing release 2.3's RTL for that release's size and equivalence and gate-level checks: six layouts and the netlist in about 15 min; releases 1.0 to 2.2 on their recorded hashes and the 2.1 to 2.3 LEF equal to release 2.0's; SIGNOFF PASS for all six releases with every own check passing; exit 0 after 3 h 40 min; release 2.3 record check passed against run 025; no --release run and no 2.3 hash recorded
